@@ -1,0 +1,190 @@
+Interface
+=========
+
+All signals are active high unless their name ends in ``_n`` or is an AHB
+reset. Every partition input goes to a flop, after at most a buffer, and
+every partition output comes from a flop.
+
+Top ports
+---------
+
+.. table:: scdma_top ports
+
+   =================  =====  =====  ======  ==========================================
+   port               width  dir    edge    function
+   =================  =====  =====  ======  ==========================================
+   clk                1      in     north   core clock, 1.0 GHz
+   rst_n              1      in     north   core reset, asynchronous assertion
+   frame_strobe       1      in     north   start of an upstream frame, one cycle
+   chip_valid         1      in     west    a chip is present
+   chip_channel       3      in     west    its channel
+   chip_i, chip_q     8, 8   in     west    its I and Q, two's complement
+   mac_valid          1      out    east    beat valid
+   mac_data           64     out    east    beat
+   mac_last           1      out    east    last beat of a packet
+   mac_ready          1      in     east    MAC accepts the beat
+   hclk               1      in     east    AHB-Lite clock, 400 MHz
+   hresetn            1      in     east    AHB-Lite reset
+   hsel               1      in     east    slave select
+   haddr              16     in     east    byte address
+   htrans             2      in     east    transfer type
+   hwrite             1      in     east    write
+   hsize              3      in     east    transfer size
+   hburst             3      in     east    burst type, not used
+   hprot              4      in     east    protection, not used
+   hwdata             32     in     east    write data
+   hready             1      in     east    previous transfer done
+   hreadyout          1      out    east    transfer done
+   hrdata             32     out    east    read data
+   hresp              1      out    east    ERROR when high
+   scan_en            1      in     west    scan shift enable
+   scan_in            18     in     west    scan chain inputs
+   scan_out           18     out    west    scan chain outputs
+   =================  =====  =====  ======  ==========================================
+
+A beat moves on ``mac_*`` in a cycle in which ``mac_valid`` and
+``mac_ready`` are both high. ``mac_valid`` may fall between the beats of a
+packet; once high, it stays high with the same beat until the beat moves.
+
+``chip_valid`` may be high in every cycle. A chip whose channel is not
+enabled is ignored. ``frame_strobe`` and a chip in the same cycle: the chip
+belongs to the frame that the strobe starts.
+
+Partition ports
+---------------
+
+All partition pins lie on the south edge in R0, the edge that faces the
+band.
+
+.. table:: scdma_chan ports
+
+   ================  =====  =====  ==============================================
+   port              width  dir    function
+   ================  =====  =====  ==============================================
+   clk               1      in     core clock
+   rst_n             1      in     synchronous reset, from the top's synchronizer
+   chip_valid        1      in     a chip for this channel
+   chip_i, chip_q    8, 8   in     its I and Q
+   frame_start       1      in     a frame starts, one cycle
+   frame_number      16     in     its number, valid with ``frame_start``
+   reg_write         1      in     register write strobe, one cycle
+   reg_read          1      in     register read strobe, one cycle
+   reg_addr          6      in     register index
+   reg_wdata         32     in     write data
+   reg_rdata         32     out    read data
+   dec_valid         1      out    word valid
+   dec_data          32     out    header or data word
+   dec_last          1      out    last word of a packet
+   dec_ready         1      in     top can take words, latency two cycles
+   scan_en           1      in     scan shift enable
+   scan_in           2      in     scan chain inputs
+   scan_out          2      out    scan chain outputs
+   ================  =====  =====  ==============================================
+
+A word moves on ``dec_*`` in every cycle in which ``dec_valid`` is high.
+There is no handshake in that cycle: the partition sends a word in cycle
+``n`` only if ``dec_ready`` was high in cycle ``n - 2``. The top's first
+station lowers ``dec_ready`` while it still has room for two more words.
+
+``reg_write`` and ``reg_read`` are never high together. ``reg_rdata`` gives
+the register that the last ``reg_read`` named, from the second cycle after
+the strobe at the partition's pins, and holds it until the next read. A
+write takes effect in the second cycle after the strobe. Reads have no side
+effect.
+
+Address map
+-----------
+
+The bridge decodes ``haddr[15:0]``. Only 32-bit transfers to word addresses
+are accepted. A transfer of another size, to an unaligned or unmapped
+address, or while the core is in reset, gets a two-cycle ERROR response.
+IDLE and BUSY transfers get a zero-wait OKAY response. A read of a
+write-only field returns zero, and a write to a read-only register is
+ignored.
+
+.. table:: Address map
+
+   =================  ==================================================
+   address            contents
+   =================  ==================================================
+   0x0000 to 0x0013   global registers
+   0x1000 + 0x100*n   registers of channel ``n`` (0 to 7), 64 words each
+   =================  ==================================================
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. table:: Global registers
+
+   =======  ==============  ====  =====  ===========  =================================
+   address  name            bits  type   reset        function
+   =======  ==============  ====  =====  ===========  =================================
+   0x0000   IDENTITY        31:0  RO     0x5CD70100   block identity and version
+   0x0004   CAPABILITY      7:0   RO     LANES        lanes in each partition
+   0x0004   CAPABILITY      11:8  RO     8            channels
+   0x0008   CHANNEL_ENABLE  7:0   RW     0            chips and frames reach channel n
+   0x000C   FRAME_LOAD      15:0  RW     0            number of the next frame
+   0x000C   FRAME_LOAD      31    RO     0            a load is waiting for the strobe
+   0x0010   FRAME_STATUS    15:0  RO     0            number of the current frame
+   0x0010   FRAME_STATUS    16    RO     0            frame counter valid
+   =======  ==============  ====  =====  ===========  =================================
+
+A write to FRAME_LOAD arms a load, which the next ``frame_strobe`` takes.
+A second write before the strobe replaces the number. A strobe in the same
+cycle as the write (at the core side) is taken with the previous state and
+the load waits for the next strobe.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Offsets are from the channel's base. Index ``reg_addr`` is the offset
+divided by four.
+
+.. table:: Channel registers
+
+   ======  ==============  =====  ====  =====  ===================================
+   offset  name            index  bits  type   function (reset value 0)
+   ======  ==============  =====  ====  =====  ===================================
+   0x00    FRAME_CONFIG    0      3:0   RW     ``K - 1``
+   0x00    FRAME_CONFIG    0      10:4  RW     ``C``
+   0x00    FRAME_CONFIG    0      14:12 RW     modulation code
+   0x00    FRAME_CONFIG    0      23:16 RW     gain ``g``
+   0x04    STATUS          1      0     RO     a frame is being written
+   0x04    STATUS          1      1     RO     a frame is in despread
+   0x04    STATUS          1      4:2   RO     completed frames waiting
+   0x04    STATUS          1      5     RO     decoder or output busy
+   0x04    STATUS          1      6     RO     no frame yet since reset
+   0x08    DROPS_RING      2      15:0  RO     ring drops, saturating
+   0x08    DROPS_RING      2      31:16 RO     queue drops, saturating
+   0x0C    DROPS_FRAME     3      15:0  RO     short-frame drops, saturating
+   0x0C    DROPS_FRAME     3      31:16 RO     settings drops, saturating
+   0x10    DESPREAD_CYCLE  4      31:0  RO     cycles of the last frame's despread
+   0x14    FRAMES_DONE     5      31:0  RO     frames whose last packet has left
+   0x18    LAST_FRAME      6      15:0  RO     number of the last frame that left
+   0x1C    CAPABILITY      7      7:0   RO     LANES
+   ======  ==============  =====  ====  =====  ===================================
+
+Other indices read zero and ignore writes.
+
+Contention
+----------
+
+.. table:: Requests that meet on one resource
+
+   ===============================================  ===============================================
+   case                                             outcome
+   ===============================================  ===============================================
+   chip write and stream read on one macro          the read goes first; the write waits in the
+                                                    two-word buffer, and a full buffer stalls the
+                                                    despread for one cycle
+   register write to FRAME_CONFIG during a frame    acts from the next ``frame_start``
+   register write and ``frame_start`` together      the frame takes the old settings
+   several channels with a packet at the arbiter    round robin from the channel after the last
+                                                    granted; a grant lasts one whole packet
+   ``frame_strobe`` and a chip in one cycle         the chip is chip 0 of the new frame
+   ``dec_ready`` falls with words in flight         up to two more words arrive; the first
+                                                    station has room for them
+   AHB access while the core is in reset            ERROR response
+   AHB access within 32 cycles after ``hresetn``    waits with ``hreadyout`` low, then proceeds
+   FRAME_LOAD write and ``frame_strobe`` together   the load waits for the next strobe
+   ===============================================  ===============================================

@@ -1,0 +1,443 @@
+Specification
+=============
+
+zeunerite-scdma despreads and decodes the eight S-CDMA upstream channels of a
+cable modem termination system. Each channel is served by one instance of the
+hardened partition ``scdma_chan``. The top level ``scdma_top`` holds the
+AHB-Lite register bridge, the chip feed, the frame-timing broadcast and the
+arbiter that merges the decoded streams onto the link to the MAC. The kit is
+ASAP7 and the core clock runs at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C).
+
+Ports and registers are given in the interface description. This document
+gives the function, which the reference model (``model/scdma_model.py``)
+implements bit for bit, and the floorplan and clocking. The Viterbi decoder
+follows section 2.1 (Viterbi algorithm) and section 3 (triple-mode MAP/VA
+timing analysis, VA part) of "Unified Convolutional/Turbo Decoder
+Architecture Design Based on Triple-Mode MAP/VA Kernel" (Li, Shen and Wu).
+Its MAP and turbo modes are not used.
+
+Overview
+--------
+
+.. table:: Main figures
+
+   ==================================  ===============================================
+   figure                              value
+   ==================================  ===============================================
+   channels                            8, one partition each
+   chips                               8-bit I and Q, two's complement
+   spreading interval                  128 chips
+   chip rate                           up to 5.12 Mchip/s for each channel
+   frame                               ``K`` intervals, ``K`` = 1 to 16
+   codes                               128, one symbol per code and interval
+   mini-slot                           ``C`` codes over all ``K`` intervals, ``C`` = 2 to 32
+   lanes (``LANES``)                   16 (accepted range 12 to 20)
+   despread of a full frame            262,144 / ``LANES`` cycles plus write stalls
+   trellis code                        8 states, rate 2/3, four branches per state
+   modulations                         QPSK, 8-, 16-, 32-, 64- and 128-QAM
+   frame latency                       at most 25,000 cycles from the frame's last chip
+   ==================================  ===============================================
+
+Normal operation
+----------------
+
+Software writes each channel's frame settings (``K``, ``C``, modulation and
+gain), writes the number of the next upstream frame into the top's frame-load
+register and enables the channels. From the next ``frame_strobe`` on, every
+strobe starts a frame on every enabled channel. A channel stores the frame's
+chips, and after the frame's last chip it correlates them against the 128
+codes, decodes each mini-slot and sends the decoded bits as packets. The top
+merges the packets of all channels onto ``mac_*``.
+
+Chip storage
+------------
+
+Chips arrive at the partition on ``chip_valid``, ``chip_i`` and ``chip_q``.
+A chip can arrive in every cycle. Four chips are packed into one 64-bit word.
+Chip ``n`` of an interval (``n`` = 0 to 127) lies in word ``n div 4``, with
+``I`` in bits ``16*(n mod 4) + 7`` to ``16*(n mod 4)`` and ``Q`` in the eight
+bits above.
+
+The words are kept in a ring of 24 interval slots held in three
+``fakeram_256x64`` macros. Slot ``s`` lies in macro ``s mod 3``, rows
+``32*(s div 3)`` to ``32*(s div 3) + 31``, and word ``w`` of the interval is
+in row ``32*(s div 3) + w``. Interval ``t`` of a frame whose first slot is
+``s0`` is held in slot ``(s0 + t) mod 24``. The first frame after a reset
+starts at slot 0. Each later frame starts at the slot after the last slot of
+the previous frame that was completed, so a dropped frame gives its first
+slot to the next frame.
+
+A frame begins with ``frame_start``. A chip that arrives in the same cycle as
+``frame_start`` is chip 0 of the new frame. The frame takes ``128*K`` chips.
+Chips that arrive after the last of them and before the next
+``frame_start``, and chips before the first ``frame_start`` after a reset,
+are ignored.
+
+At ``frame_start`` the partition captures the frame's settings from its
+registers (``K``, ``C``, modulation, gain) together with ``frame_number``.
+They stay with the frame until its last packet has been sent, so a register
+write acts from the next frame on. A register write in the cycle of
+``frame_start`` acts from the frame after that.
+
+Chip words wait in a two-word write buffer for a cycle in which their macro
+is not read. When the buffer is full, the oldest word is written in the next
+cycle whether or not the macro is read, and the despread stalls for that
+cycle.
+
+Slot ownership and drops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame holds a slot from its first chip in that slot until the last pass of
+its despread ends. Before the first chip of each interval is written, the
+slot is checked. If another frame still holds it, the frame being written is
+dropped: its slots are freed, the ring-drop count is incremented, and
+writing resumes at the next ``frame_start``. A frame in despread, or waiting
+for it, is never overwritten.
+
+A frame is also dropped, and counted, in these cases.
+
+.. table:: Other drops
+
+   =====================================================  ================
+   case                                                   counter
+   =====================================================  ================
+   ``frame_start`` before the frame's last chip           short-frame drop
+   last chip while four completed frames wait             queue drop
+   settings out of range at ``frame_start``               settings drop
+   =====================================================  ================
+
+Settings are out of range when ``C`` is below 2 or above 32, when the
+modulation code is 6 or 7, or when a mini-slot has fewer than four symbols
+(``C*K`` below 4), because the trellis needs three steps to return to state
+0. A dropped frame sends no packet.
+
+Completed frames wait in a queue of four records in arrival order, and are
+despread one after another with no idle cycle between their passes.
+
+Codes and code hopping
+----------------------
+
+The base sequence ``a`` is the maximal-length sequence of the primitive
+polynomial x^7 + x + 1, with ``a[0]`` to ``a[6]`` equal to 1, 0, 0, 0, 0, 0,
+0 and ``a[k+7] = a[k+1] xor a[k]``. It has period 127, with 64 ones and 63
+zeros. A bit ``b`` is sent as the chip value ``1 - 2b``.
+
+Code 0 is +1 in all 128 chips. Code ``P`` (1 to 127) is +1 in chip 0 and
+``1 - 2 a[(n + P - 2) mod 127]`` in chip ``n`` = 1 to 127. The leading +1
+is the sequence's minority value, so every code sums to zero against code 0,
+and two different shifts correlate to zero.
+
+Logical code ``L`` of interval ``t`` in frame number ``F`` is sent on
+physical code ``P``::
+
+    h = (16*F + t) mod 127
+    P = 0                          if L = 0
+    P = 1 + ((L - 1 + h) mod 127)  otherwise
+
+Every instance computes the same hop from ``frame_number`` and the interval
+index, so all eight channels hop alike.
+
+Symbol order
+------------
+
+A frame has ``M = floor(128 / C)`` mini-slots. Mini-slot ``m`` holds the
+logical codes ``m*C`` to ``m*C + C - 1`` in all ``K`` intervals. Codes from
+``M*C`` to 127 are unused: they are not despread and produce no packet.
+
+The frame's ``N = M*C*K`` symbols are numbered in mini-slot order: mini-slot,
+then interval, then code within the mini-slot. Symbol ``k`` is::
+
+    m = k div (C*K)
+    t = (k mod (C*K)) div C
+    c = k mod C
+    L = m*C + c
+
+Despread
+--------
+
+The despread runs in passes of 128 cycles. Pass ``p`` gives lane ``j`` the
+symbol ``k = p*LANES + j``, and the last pass of a frame leaves the lanes
+beyond ``N`` idle. In each cycle of a pass every active lane takes the next
+chip of its interval and adds it to its two sums, with the sign of its code
+chip::
+
+    sum_i = sum over n of chip_i[n] * code_P[n]
+    sum_q = sum over n of chip_q[n] * code_P[n]
+
+Both sums are 16-bit two's complement values and cannot overflow.
+
+Lanes on the same interval share one chip stream. A stream needs one word
+every four cycles, so a macro can serve at most four streams, and a stream
+read can't be delayed. The worst case is ``C`` = 2 with a pass that spans two
+mini-slots. Up to 20 lanes no macro then serves more than four streams; from
+21 lanes some pass needs five. ``LANES`` is therefore limited to 12 to 20.
+
+At the end of a pass the sums move to a holding register and drain to the
+decoder one symbol a cycle, in order. The next pass starts in the following
+cycle. If the holding register has not drained when the next pass ends, the
+lanes wait. A full frame takes ``ceil(N / LANES)`` passes, 16,384 cycles at
+16 lanes for ``N`` = 2,048, plus one stall cycle for each chip word written
+in a cycle that a stream needed.
+
+The despread-cycle register gives the cycles from the start of a frame's
+first pass to the end of its last pass, stalls included.
+
+Trellis code
+------------
+
+The encoder has three state bits ``(r1, r2, r3)``, numbered as state
+``4*r1 + 2*r2 + r3``. Each step takes two coded input bits ``x1`` and ``x2``
+and gives the three-bit subset label ``s = 4*x2 + 2*x1 + r3``. The next
+state is::
+
+    (r1, r2, r3) <- (r3, r1 xor x2, r2 xor x1)
+
+This is the systematic feedback form of parity-check polynomials
+h0 = 1 + D^3, h1 = D and h2 = D^2. Each state has four successors and four
+predecessors, and all four branches into a state carry labels with the same
+lowest bit.
+
+Every mini-slot starts in state 0. Its last three steps are tail steps, in
+which ``x2 = 0`` and ``x1 = r2``. They bring any state back to state 0.
+
+Modulations and subsets
+-----------------------
+
+All constellations are rectangular, with ``Mx`` columns and ``My`` rows.
+Column ``ia`` (0 to ``Mx - 1``) and row ``qa`` (0 to ``My - 1``) give the
+point ``I = 2*ia - (Mx - 1)``, ``Q = 2*qa - (My - 1)``.
+
+.. table:: Modulations
+
+   ====  ==========  ====  ====  ==============  =============
+   code  modulation  Mx    My    uncoded bits w  coded bits ci
+   ====  ==========  ====  ====  ==============  =============
+   0     QPSK        2     2     0               1
+   1     8-QAM       4     2     0               2
+   2     16-QAM      4     4     1               2
+   3     32-QAM      8     4     2               2
+   4     64-QAM      8     8     3               2
+   5     128-QAM     16    8     4               2
+   ====  ==========  ====  ====  ==============  =============
+
+Write ``a = ia mod 2``, ``b = qa mod 2``, ``ki = ia div 2``, ``kq = qa div 2``
+and ``e = (ki + kq) mod 2``. The point belongs to subset::
+
+    s = 4*e + 2*a + (a xor b)
+
+This is set partitioning of the integer lattice into eight cosets: the
+lowest label bit splits the points at the largest distance, and the top bit
+at the smallest. Within its subset, the point carries the uncoded value
+``u``. For ``My`` = 8, ``u = 2*ki + (kq div 2)``. For ``My`` = 4,
+``u = ki``. For ``My`` = 2 there are no uncoded bits. From a label and
+``u`` the transmitter finds the point as follows.
+
+- ``a = s[1]``, ``b = s[0] xor s[1]``, ``e = s[2]``
+- ``My`` = 8: ``ki = u div 2``, ``kq = 2*(u mod 2) + (e xor (ki mod 2))``
+- ``My`` = 4: ``ki = u``, ``kq = e xor (ki mod 2)``
+- ``My`` = 2: ``kq = 0``, ``ki = e``
+- ``ia = 2*ki + a``, ``qa = 2*kq + b``
+
+QPSK uses only subsets 0 to 3, one point each. Its encoder input ``x2`` is
+always 0, so it carries one coded bit a step, and the branch metrics of
+subsets 4 to 7 are at their maximum, so that the decoder never takes them.
+
+Each step carries, in this order, ``x1``, then ``x2`` unless the modulation
+is QPSK, then ``u`` from its lowest bit to its highest. Tail steps carry only
+``u``. A mini-slot of ``S = C*K`` steps therefore carries
+``D = (S - 3)*ci + S*w`` data bits.
+
+Branch metrics
+--------------
+
+The branch-metric unit scales each symbol by the frame's gain ``g`` (0 to
+255)::
+
+    z = clamp((sum * g) >>> 8, -512, 511)
+
+for ``I`` and ``Q`` alike, where ``>>>`` is an arithmetic shift. A lattice
+unit is then 16, so the point ``(I, Q)`` lies at ``(16*I, 16*Q)``.
+
+For each subset the unit finds the nearest point of that subset. In each
+dimension, with ``M`` points (``Mx`` or ``My``), the parity ``a`` (or ``b``)
+of the subset and the index ``k`` (``ki`` or ``kq``) from 0 to
+``M/2 - 1``, the candidates lie at::
+
+    v(k) = 64*k + 16*(2*a - M + 1)
+    k1   = clamp(floor((z - v(0) + 32) / 64), 0, M/2 - 1)
+
+The second candidate ``k2`` does not exist when ``M`` = 2. Otherwise it is
+1 when ``k1`` = 0, ``k1 - 1`` when ``k1 = M/2 - 1``, ``k1 + 1`` when
+``z >= v(k1)``, and ``k1 - 1`` when ``z < v(k1)``.
+
+The point ``(k1i, k1q)`` is taken when ``(k1i + k1q) mod 2`` equals the
+subset's ``e``. Otherwise the nearer of ``(k2i, k1q)`` and ``(k1i, k2q)`` is
+taken, the first on a tie, and any that does not exist is skipped. The
+branch metric is::
+
+    bm = min(255, ((z_i - vi)^2 + (z_q - vq)^2) >> 6)
+
+and the subset's uncoded value ``u`` is that of the point taken. A subset
+with no candidate (QPSK subsets 4 to 7) has ``bm`` = 255 and ``u`` = 0.
+
+Add-compare-select
+------------------
+
+Path metrics are 12-bit numbers that wrap modulo 4096. Metric ``A`` is
+smaller than ``B`` when ``(A - B) mod 4096`` is 2048 or more. At the start
+of a mini-slot state 0 has metric 0 and the others 1023, which is more than
+three steps of the largest branch metric, so every surviving path starts in
+state 0.
+
+For each new state ``(n1, n2, n3)`` and each decision ``d = 2*x2 + x1``, the
+predecessor is ``(n2 xor x2, n3 xor x1, n1)`` and the branch label is
+``4*x2 + 2*x1 + n1``. The new metric is the smallest of the four sums
+``PM[predecessor] + bm[label]``, and the decision ``d`` is kept; on a tie the
+smallest ``d`` wins. The recursion takes one trellis step a cycle, with no
+pipeline inside the loop. Because differences between metrics stay below
+1,024, wrapping needs no normalization.
+
+Each step writes its eight decisions (16 bits), the eight subsets' uncoded
+values (32 bits) and the step's best state (the state of smallest metric
+after the step, the lowest index on a tie) into one row of the
+``fakeregfile_128x64`` decision memory.
+
+Trace-back
+----------
+
+The trace-back follows section 3 of the reference, with a window of
+``L`` = 24 steps and a release of ``R`` = 24 steps. With ``r`` the first
+step not yet released in the mini-slot (0 at its start):
+
+- When step ``t = r + R + L - 1`` is written and is not the mini-slot's last
+  step, the trace-back starts at the best state after step ``t``, goes back
+  to step ``r`` and releases steps ``r`` to ``r + R - 1``. Then ``r``
+  increases by ``R``.
+- When the mini-slot's last step ``S - 1`` is written, the trace-back starts
+  at state 0 after that step and releases steps ``r`` to ``S - 1``.
+
+From state ``(n1, n2, n3)`` after step ``t``, with stored decision
+``d = 2*x2 + x1``, the step's bits are ``x1`` and ``x2``, its label is
+``4*x2 + 2*x1 + n1``, its uncoded value is the stored one of that label, and
+the state before the step is ``(n2 xor x2, n3 xor x1, n1)``. Released bits
+leave in step order.
+
+Packets
+-------
+
+Each mini-slot's ``D`` bits are packed into ``W = ceil(D / 32)`` words, bit
+``j`` in word ``j div 32`` at bit ``j mod 32``, with zeros after the last
+bit. The words leave in packets of at most 16 words, each behind a header
+word.
+
+.. table:: Packet header
+
+   ======  =========================================================
+   bits    field
+   ======  =========================================================
+   31:16   frame number
+   15:10   mini-slot index ``m``
+   9:7     packet index within the mini-slot
+   6:2     word count, 1 to 16
+   1       last packet of the mini-slot
+   0       last packet of the frame
+   ======  =========================================================
+
+The output FIFO holds two whole packets. ``dec_valid`` rises for a packet
+only once all of it is in the FIFO, so a packet that has started leaves at
+link speed unless ``dec_ready`` falls. ``dec_last`` marks the packet's last
+word. ``dec_ready`` has a latency of two cycles: a word can leave in cycle
+``n`` only if ``dec_ready`` was high in cycle ``n - 2``. A full FIFO stalls
+the trace-back, the add-compare-select and the drain, and the lanes then
+wait at the end of their pass.
+
+At the top each packet becomes beats of 64 bits on ``mac_*``. The first beat
+carries the header in bits 31:0 and the channel number in bits 34:32, with
+zeros above. Each further beat carries two data words, the earlier in bits
+31:0, and a zero word where the packet has an odd count. ``mac_last`` marks
+the packet's last beat. A packet of ``W`` words takes ``1 + ceil(W/2)``
+beats.
+
+The MAC arbiter grants one channel for a whole packet, in round-robin order
+starting after the channel last granted.
+
+Frame latency
+-------------
+
+Every frame's last beat leaves within 25,000 cycles of the frame's last chip
+at the top's ports while ``mac_ready`` is high. The budget at 16 lanes and
+the largest frame (``K`` = 16, ``C`` = 32, 128-QAM, all eight channels in
+step) is as follows.
+
+.. table:: Frame latency budget
+
+   ===================================  ==========
+   step                                 cycles
+   ===================================  ==========
+   chip feed                            4
+   despread, 128 passes                 16,384
+   write stalls at 5.12 Mchip/s         at most 22
+   drain and decoder of the last pass   about 250
+   trace-back of the last window        about 100
+   top relays and arbiter               about 20
+   seven packets of other channels      63
+   ===================================  ==========
+
+Top level
+---------
+
+The chip feed registers ``chip_*`` at the west edge, decodes
+``chip_channel`` into one valid for each enabled channel, and carries the
+chips along the band. Every instance's path has three top registers, so the
+partition's input register is the fourth for all eight.
+
+The frame-timing unit registers ``frame_strobe`` and keeps the frame
+counter. After ``rst_n`` the counter is invalid until software writes the
+number of the next frame into the frame-load register. The counter takes
+that number at the next strobe and counts up by one at every strobe after
+it. Only strobes with a valid counter send ``frame_start``, with the frame's
+number, to the enabled channels, through the same depth as the chips.
+
+The register bridge is an AHB-Lite slave on ``hclk``. It passes one register
+access at a time to the core through a four-phase request and acknowledge
+handshake, with two-flop synchronizers on the request and the acknowledge,
+and address and data held stable while the request is high.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each is asserted
+asynchronously into a two-flop reset synchronizer, followed by two plain
+flops, so that the domain's functional flops see the reset both assert and
+release on a clock edge. The functional flops use synchronous reset, because
+no ASAP7 scan flop has an asynchronous reset. Each partition receives the
+core reset on ``rst_n``, registered once in the band.
+
+A reset of the core domain alone (``rst_n``) resets the partitions, the
+chip feed, the frame-timing unit, the arbiter and the core side of the
+bridge. ``mac_valid`` is low and chips are ignored, and every frame in
+flight is lost. The frame counter is invalid until it is loaded again. The
+fabric side sees the core's reset through a synchronizer: it completes a
+waiting access with an ERROR response and answers every later access with
+ERROR until the core is out of reset.
+
+A reset of the fabric domain alone (``hresetn``) resets the AHB side of the
+bridge and abandons an access in flight, although a write that the core has
+already made stands. The bridge's address and data registers are not reset.
+After ``hresetn`` ends, the fabric side accepts a transfer at once but starts
+no core access until 32 ``hclk`` cycles have passed and the acknowledge is
+low, which covers the longest core access and both synchronizers, so an
+acknowledge of an abandoned access can never complete a new one. Until then
+the transfer waits with ``hreadyout`` low. Neither reset can create or
+repeat a core access.
+
+Scan
+----
+
+Scan is full scan, one clock a chain. In shift mode (``scan_en`` high) the
+clock gates are open. The reset synchronizers and the clock-domain
+synchronizers' first stages are left out of the chains. The partition has
+two chains and the top has two of its own, so the top has 18 scan inputs
+and outputs: ``scan_in[2*i+1:2*i]`` and ``scan_out[2*i+1:2*i]`` are the
+chains of ``u_chan<i>``, and bits 17:16 are the top's own chains.
