@@ -89,8 +89,9 @@ station lowers ``dec_ready`` while it still has room for two more words.
 ``reg_write`` and ``reg_read`` are never high together. ``reg_rdata`` gives
 the register that the last ``reg_read`` named, from the second cycle after
 the strobe at the partition's pins, and holds it until the next read. A
-write takes effect in the second cycle after the strobe. Reads have no side
-effect.
+read returns the register as it stands in the cycle after the strobe at the
+pins. A write takes effect in the second cycle after the strobe. Reads have
+no side effect.
 
 Address map
 -----------
@@ -122,7 +123,7 @@ Global registers
    0x0000   IDENTITY        31:0  RO     0x5CD70100   block identity and version
    0x0004   CAPABILITY      7:0   RO     LANES        lanes in each partition
    0x0004   CAPABILITY      11:8  RO     8            channels
-   0x0008   CHANNEL_ENABLE  7:0   RW     0            chips and frames reach channel n
+   0x0008   CHANNEL_ENABLE  7:0   RW     0            chips reach channel n
    0x000C   FRAME_LOAD      15:0  RW     0            number of the next frame
    0x000C   FRAME_LOAD      31    RO     0            a load is waiting for the strobe
    0x0010   FRAME_STATUS    15:0  RO     0            number of the current frame
@@ -142,27 +143,27 @@ divided by four.
 
 .. table:: Channel registers
 
-   ======  ==============  =====  ====  =====  ===================================
-   offset  name            index  bits  type   function (reset value 0)
-   ======  ==============  =====  ====  =====  ===================================
-   0x00    FRAME_CONFIG    0      3:0   RW     ``K - 1``
-   0x00    FRAME_CONFIG    0      10:4  RW     ``C``
-   0x00    FRAME_CONFIG    0      14:12 RW     modulation code
-   0x00    FRAME_CONFIG    0      23:16 RW     gain ``g``
-   0x04    STATUS          1      0     RO     a frame is being written
-   0x04    STATUS          1      1     RO     a frame is in despread
-   0x04    STATUS          1      4:2   RO     completed frames waiting
-   0x04    STATUS          1      5     RO     decoder or output busy
-   0x04    STATUS          1      6     RO     no frame yet since reset
-   0x08    DROPS_RING      2      15:0  RO     ring drops, saturating
-   0x08    DROPS_RING      2      31:16 RO     queue drops, saturating
-   0x0C    DROPS_FRAME     3      15:0  RO     short-frame drops, saturating
-   0x0C    DROPS_FRAME     3      31:16 RO     settings drops, saturating
-   0x10    DESPREAD_CYCLE  4      31:0  RO     cycles of the last frame's despread
-   0x14    FRAMES_DONE     5      31:0  RO     frames whose last packet has left
-   0x18    LAST_FRAME      6      15:0  RO     number of the last frame that left
-   0x1C    CAPABILITY      7      7:0   RO     LANES
-   ======  ==============  =====  ====  =====  ===================================
+   ======  ==============  =====  =====  =====  ===================================
+   offset  name            index  bits   type   function (reset value 0)
+   ======  ==============  =====  =====  =====  ===================================
+   0x00    FRAME_CONFIG    0      3:0    RW     ``K - 1``
+   0x00    FRAME_CONFIG    0      10:4   RW     ``C``
+   0x00    FRAME_CONFIG    0      14:12  RW     modulation code
+   0x00    FRAME_CONFIG    0      23:16  RW     gain ``g``
+   0x04    STATUS          1      0      RO     a frame is being written
+   0x04    STATUS          1      1      RO     a frame is in despread
+   0x04    STATUS          1      4:2    RO     completed frames waiting
+   0x04    STATUS          1      5      RO     decoder or output busy
+   0x04    STATUS          1      6      RO     no frame yet since reset
+   0x08    DROPS_RING      2      15:0   RO     ring drops, saturating
+   0x08    DROPS_RING      2      31:16  RO     queue drops, saturating
+   0x0C    DROPS_FRAME     3      15:0   RO     short-frame drops, saturating
+   0x0C    DROPS_FRAME     3      31:16  RO     settings drops, saturating
+   0x10    DESPREAD_CYCLE  4      31:0   RO     cycles of the last frame's despread
+   0x14    FRAMES_DONE     5      31:0   RO     frames whose last packet has left
+   0x18    LAST_FRAME      6      15:0   RO     number of the last frame that left
+   0x1C    CAPABILITY      7      7:0    RO     LANES
+   ======  ==============  =====  =====  =====  ===================================
 
 Other indices read zero and ignore writes.
 
@@ -186,5 +187,15 @@ Contention
                                                     station has room for them
    AHB access while the core is in reset            ERROR response
    AHB access within 32 cycles after ``hresetn``    waits with ``hreadyout`` low, then proceeds
-   FRAME_LOAD write and ``frame_strobe`` together   the load waits for the next strobe
+   FRAME_LOAD write near ``frame_strobe``           the order is free when the write's data phase
+                                                    ends less than 40 ``clk`` cycles before the
+                                                    strobe at the pin; otherwise the strobe takes
+                                                    the load
+   FRAME_CONFIG write strobe in cycle n at the      a ``frame_start`` at the pins in cycle n + 1 or
+   partition's pins                                 later takes the new settings; one in cycle n or
+                                                    earlier takes the old
+   ``reg_read`` of a counter that changes in the    the order is free: the old or the new value
+   cycle after the strobe
+   CHANNEL_ENABLE write near a chip of the channel  the order is free for chips at the pin less than
+                                                    40 ``clk`` cycles after the write's data phase
    ===============================================  ===============================================

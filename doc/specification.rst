@@ -33,7 +33,7 @@ Overview
    codes                               128, one symbol per code and interval
    mini-slot                           ``C`` codes over all ``K`` intervals, ``C`` = 2 to 32
    lanes (``LANES``)                   16 (accepted range 12 to 20)
-   despread of a full frame            262,144 / ``LANES`` cycles plus write stalls
+   despread of a full frame            128*ceil(2048 / ``LANES``) cycles plus stalls
    trellis code                        8 states, rate 2/3, four branches per state
    modulations                         QPSK, 8-, 16-, 32-, 64- and 128-QAM
    frame latency                       at most 25,000 cycles from the frame's last chip
@@ -65,7 +65,7 @@ The words are kept in a ring of 24 interval slots held in three
 in row ``32*(s div 3) + w``. Interval ``t`` of a frame whose first slot is
 ``s0`` is held in slot ``(s0 + t) mod 24``. The first frame after a reset
 starts at slot 0. Each later frame starts at the slot after the last slot of
-the previous frame that was completed, so a dropped frame gives its first
+the last frame that entered the queue, so a dropped frame gives its first
 slot to the next frame.
 
 A frame begins with ``frame_start``. A chip that arrives in the same cycle as
@@ -80,20 +80,25 @@ They stay with the frame until its last packet has been sent, so a register
 write acts from the next frame on. A register write in the cycle of
 ``frame_start`` acts from the frame after that.
 
-Chip words wait in a two-word write buffer for a cycle in which their macro
-is not read. When the buffer is full, the oldest word is written in the next
-cycle whether or not the macro is read, and the despread stalls for that
-cycle.
+Chip words wait in a write buffer of two entries, first in, first out, for
+a cycle in which no stream reads their macro. A word is written regardless
+of the streams in the cycle after it enters the buffer when a third word
+arrives with both entries full, and when it is the last word of a frame.
+The despread stalls in that cycle only if a stream read of the same macro
+was due in it. A frame therefore enters the queue only once all its words
+are in the ring, and no stream can read a row that is still in the buffer.
 
 Slot ownership and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame holds a slot from its first chip in that slot until the last pass of
-its despread ends. Before the first chip of each interval is written, the
-slot is checked. If another frame still holds it, the frame being written is
-dropped: its slots are freed, the ring-drop count is incremented, and
-writing resumes at the next ``frame_start``. A frame in despread, or waiting
-for it, is never overwritten.
+its despread ends. The slot is checked in the cycle in which the first chip
+of each interval is in the partition's input register, against the
+ownership in that cycle, and a slot released in that cycle still counts as
+held. If another frame holds it, the frame being written is dropped: its
+slots are freed, the ring-drop count is incremented, and writing resumes at
+the next ``frame_start``. A frame in despread, or waiting for it, is never
+overwritten.
 
 A frame is also dropped, and counted, in these cases.
 
@@ -102,7 +107,7 @@ A frame is also dropped, and counted, in these cases.
    =====================================================  ================
    case                                                   counter
    =====================================================  ================
-   ``frame_start`` before the frame's last chip           short-frame drop
+   ``frame_start`` after some but not all of its chips    short-frame drop
    last chip while four completed frames wait             queue drop
    settings out of range at ``frame_start``               settings drop
    =====================================================  ================
@@ -112,8 +117,13 @@ modulation code is 6 or 7, or when a mini-slot has fewer than four symbols
 (``C*K`` below 4), because the trellis needs three steps to return to state
 0. A dropped frame sends no packet.
 
-Completed frames wait in a queue of four records in arrival order, and are
-despread one after another with no idle cycle between their passes.
+A frame that has received no chip by the next ``frame_start`` is discarded
+without a count, which is what a channel that the top has not enabled sees.
+
+Completed frames wait in a queue of four records in arrival order, besides
+the frame in despread, and are despread one after another with no idle
+cycle between their passes. A frame dropped from a full queue does not
+enter it.
 
 Codes and code hopping
 ----------------------
@@ -176,12 +186,13 @@ mini-slots. Up to 20 lanes no macro then serves more than four streams; from
 At the end of a pass the sums move to a holding register and drain to the
 decoder one symbol a cycle, in order. The next pass starts in the following
 cycle. If the holding register has not drained when the next pass ends, the
-lanes wait. A full frame takes ``ceil(N / LANES)`` passes, 16,384 cycles at
-16 lanes for ``N`` = 2,048, plus one stall cycle for each chip word written
-in a cycle that a stream needed.
+lanes wait. A frame takes ``ceil(N / LANES)`` passes of 128 cycles, 16,384
+cycles at 16 lanes for ``N`` = 2,048, plus the stall cycles of the write
+buffer.
 
 The despread-cycle register gives the cycles from the start of a frame's
-first pass to the end of its last pass, stalls included.
+first pass to the end of its last pass, with stalls and waits for the
+holding register included.
 
 Trellis code
 ------------
@@ -240,8 +251,8 @@ at the smallest. Within its subset, the point carries the uncoded value
 - ``ia = 2*ki + a``, ``qa = 2*kq + b``
 
 QPSK uses only subsets 0 to 3, one point each. Its encoder input ``x2`` is
-always 0, so it carries one coded bit a step, and the branch metrics of
-subsets 4 to 7 are at their maximum, so that the decoder never takes them.
+always 0, so it carries one coded bit a step, and its add-compare-select
+compares only the two branches with ``x2`` = 0.
 
 Each step carries, in this order, ``x1``, then ``x2`` unless the modulation
 is QPSK, then ``u`` from its lowest bit to its highest. Tail steps carry only
@@ -294,9 +305,14 @@ For each new state ``(n1, n2, n3)`` and each decision ``d = 2*x2 + x1``, the
 predecessor is ``(n2 xor x2, n3 xor x1, n1)`` and the branch label is
 ``4*x2 + 2*x1 + n1``. The new metric is the smallest of the four sums
 ``PM[predecessor] + bm[label]``, and the decision ``d`` is kept; on a tie the
-smallest ``d`` wins. The recursion takes one trellis step a cycle, with no
-pipeline inside the loop. Because differences between metrics stay below
-1,024, wrapping needs no normalization.
+smallest ``d`` wins. In QPSK only ``d`` = 0 and 1 take part. The recursion
+takes one trellis step a cycle, with no pipeline inside the loop.
+
+The spread between the largest and smallest metric is at most
+1023 + 255 = 1,278 after the first step of a mini-slot (1023 + 2*255 = 1,533
+in QPSK, whose trellis needs three steps to reach every state), and at most
+3*255 = 765 from the fourth step on. Both are below 2,048, so the modulo
+compare is always right and no normalization is needed.
 
 Each step writes its eight decisions (16 bits), the eight subsets' uncoded
 values (32 bits) and the step's best state (the state of smallest metric
@@ -344,7 +360,8 @@ word.
    0       last packet of the frame
    ======  =========================================================
 
-The output FIFO holds two whole packets. ``dec_valid`` rises for a packet
+A mini-slot's words leave in packets of 16 words in order, the last packet
+holding the rest. The output FIFO holds two whole packets. ``dec_valid`` rises for a packet
 only once all of it is in the FIFO, so a packet that has started leaves at
 link speed unless ``dec_ready`` falls. ``dec_last`` marks the packet's last
 word. ``dec_ready`` has a latency of two cycles: a word can leave in cycle
@@ -360,29 +377,38 @@ the packet's last beat. A packet of ``W`` words takes ``1 + ceil(W/2)``
 beats.
 
 The MAC arbiter grants one channel for a whole packet, in round-robin order
-starting after the channel last granted.
+starting after the channel last granted. After a reset it starts at
+channel 0.
 
 Frame latency
 -------------
 
 Every frame's last beat leaves within 25,000 cycles of the frame's last chip
-at the top's ports while ``mac_ready`` is high. The budget at 16 lanes and
-the largest frame (``K`` = 16, ``C`` = 32, 128-QAM, all eight channels in
-step) is as follows.
+at the top's ports while ``mac_ready`` is high and each channel's chips
+arrive at no more than 5.12 Mchip/s. Frames are then at least 25,000 cycles
+apart, so no frame waits for another one's despread. The budget at 16 lanes
+and the largest frame (``K`` = 16, ``C`` = 32, 128-QAM, all eight channels
+in step) is as follows.
 
 .. table:: Frame latency budget
 
-   ===================================  ==========
-   step                                 cycles
-   ===================================  ==========
-   chip feed                            4
-   despread, 128 passes                 16,384
-   write stalls at 5.12 Mchip/s         at most 22
-   drain and decoder of the last pass   about 250
-   trace-back of the last window        about 100
-   top relays and arbiter               about 20
-   seven packets of other channels      63
-   ===================================  ==========
+   =====================================  ==============
+   step                                   cycles
+   =====================================  ==============
+   chip feed                              4
+   despread, 128 passes                   16,384
+   write stalls at 5.12 Mchip/s           at most 22
+   drain and decoder of the last pass     about 250
+   trace-back of the last window          about 100
+   top relays and arbiter                 about 20
+   seven packets of other channels        119
+   total                                  about 16,900
+   =====================================  ==============
+
+A 16-word packet takes 17 cycles on ``dec_*``, which sets the arbiter's
+pace. The margin of about 8,100 cycles also covers chips that arrive faster
+than the rated rate, as in the testbench, as long as a frame's chips take
+at least as long as the previous frame's despread.
 
 Top level
 ---------
@@ -390,14 +416,17 @@ Top level
 The chip feed registers ``chip_*`` at the west edge, decodes
 ``chip_channel`` into one valid for each enabled channel, and carries the
 chips along the band. Every instance's path has three top registers, so the
-partition's input register is the fourth for all eight.
+partition's input register is the fourth for all eight. A chip for a channel
+that is not enabled is not sent.
 
 The frame-timing unit registers ``frame_strobe`` and keeps the frame
 counter. After ``rst_n`` the counter is invalid until software writes the
 number of the next frame into the frame-load register. The counter takes
 that number at the next strobe and counts up by one at every strobe after
 it. Only strobes with a valid counter send ``frame_start``, with the frame's
-number, to the enabled channels, through the same depth as the chips.
+number, to all eight channels, through the same depth as the chips. A
+channel that is disabled in the middle of a frame therefore sees the next
+``frame_start`` with the frame incomplete, and counts a short-frame drop.
 
 The register bridge is an AHB-Lite slave on ``hclk``. It passes one register
 access at a time to the core through a four-phase request and acknowledge
@@ -407,30 +436,52 @@ and address and data held stable while the request is high.
 Resets
 ------
 
-Each clock domain has its own active-low reset. Each is asserted
-asynchronously into a two-flop reset synchronizer, followed by two plain
-flops, so that the domain's functional flops see the reset both assert and
-release on a clock edge. The functional flops use synchronous reset, because
-no ASAP7 scan flop has an asynchronous reset. Each partition receives the
-core reset on ``rst_n``, registered once in the band.
+Each clock domain has its own active-low reset, which may assert
+asynchronously. Functional flops use synchronous reset, because no ASAP7
+scan flop has an asynchronous reset, so each domain's reset reaches its
+flops only on a clock edge.
+
+The core reset ``rst_n`` is taken through a two-flop synchronizer with
+asynchronous clear, followed by two plain flops, so that the core's flops
+see the reset both assert and release on a clock edge. Each partition
+receives it on ``rst_n``, registered once more in the band, and the top's
+stations that receive ``dec_*`` take it through the same two registers, so
+that they enter and leave reset with the partitions. ``rst_n`` must stay low
+for at least 16 ``clk`` cycles, so that the fabric side always sees it.
+
+The fabric reset ``hresetn`` asserts through a two-flop synchronizer and
+releases with ``hresetn`` itself, which AHB-Lite deasserts on an ``hclk``
+edge. The bridge therefore takes a transfer in the first cycle after
+``hresetn`` rises. ``hresetn`` must stay low for at least two ``hclk``
+cycles.
 
 A reset of the core domain alone (``rst_n``) resets the partitions, the
 chip feed, the frame-timing unit, the arbiter and the core side of the
 bridge. ``mac_valid`` is low and chips are ignored, and every frame in
 flight is lost. The frame counter is invalid until it is loaded again. The
 fabric side sees the core's reset through a synchronizer: it completes a
-waiting access with an ERROR response and answers every later access with
-ERROR until the core is out of reset.
+waiting access with an ERROR response, drops its request, and answers every
+later access with ERROR until the core is out of reset. After its reset,
+the core side takes a request only once it has seen the request low, so a
+request that was high across the reset is never served. An access that
+starts within 12 ``hclk`` cycles after ``rst_n`` rises at the pin gets
+either ERROR, and has no effect, or OKAY, and takes effect.
 
 A reset of the fabric domain alone (``hresetn``) resets the AHB side of the
-bridge and abandons an access in flight, although a write that the core has
-already made stands. The bridge's address and data registers are not reset.
-After ``hresetn`` ends, the fabric side accepts a transfer at once but starts
-no core access until 32 ``hclk`` cycles have passed and the acknowledge is
-low, which covers the longest core access and both synchronizers, so an
-acknowledge of an abandoned access can never complete a new one. Until then
-the transfer waits with ``hreadyout`` low. Neither reset can create or
-repeat a core access.
+bridge and abandons an access in flight. A write that the core has seen
+takes effect, and a later read shows whether it did. The fabric side loads
+the address, data and direction registers that cross to the core only when
+it raises its request, and the core copies them into its own registers in
+the cycle in which its synchronizer shows the request, so a later transfer
+can't change an abandoned access. After ``hresetn`` ends, a transfer is
+accepted at once but waits with ``hreadyout`` low until 32 ``hclk`` cycles
+have passed and the acknowledge is low. A core access takes at most about
+14 ``clk`` cycles (request synchronizer 2, decode 1, band registers to the
+partition 3, the partition's read 2, band registers back 3, acknowledge 2
+and margin), under 6 ``hclk`` cycles, and the acknowledge synchronizer adds
+2 more, so 32 cycles leave a wide margin and an acknowledge of an abandoned
+access can never complete a new one. Neither reset can create or repeat a
+core access.
 
 Scan
 ----
