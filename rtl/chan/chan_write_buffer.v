@@ -1,0 +1,86 @@
+module chan_write_buffer (
+  input             clk,
+  input             rst_n,
+  input             push,
+  input      [63:0] push_data,
+  input      [1:0]  push_macro,
+  input      [7:0]  push_row,
+  input             push_final,
+  input             pop,
+  output            head_valid,
+  output     [63:0] head_data,
+  output     [1:0]  head_macro,
+  output     [7:0]  head_row,
+  output            head_forced,
+  output            final_pending
+);
+
+  reg [1:0]  count;
+  reg [63:0] data0;
+  reg [63:0] data1;
+  reg [1:0]  macro0;
+  reg [1:0]  macro1;
+  reg [7:0]  row0;
+  reg [7:0]  row1;
+  reg        final0;
+  reg        final1;
+
+  assign head_valid = count != 2'd0;
+  assign head_data = data0;
+  assign head_macro = macro0;
+  assign head_row = row0;
+
+  // a full buffer, or the last word of a completed frame, takes the next cycle
+  assign head_forced = count == 2'd2 || (head_valid && final0);
+  assign final_pending = (head_valid && final0) || (count == 2'd2 && final1);
+
+  wire load0 = push && (count == 2'd0 || (pop && count == 2'd1));
+  wire load1 = push && ((count == 2'd1 && !pop) || (count == 2'd2 && pop));
+  wire shift = pop && count == 2'd2;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      count <= 2'd0;
+    else if (push && !pop)
+      count <= count + 2'd1;
+    else if (pop && !push)
+      count <= count - 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      final0 <= 1'b0;
+      final1 <= 1'b0;
+    end else begin
+      if (load0)
+        final0 <= push_final;
+      else if (shift)
+        final0 <= final1;
+      if (load1)
+        final1 <= push_final;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load0) begin
+      data0 <= push_data;
+      macro0 <= push_macro;
+      row0 <= push_row;
+    end else if (shift) begin
+      data0 <= data1;
+      macro0 <= macro1;
+      row0 <= row1;
+    end
+    if (load1) begin
+      data1 <= push_data;
+      macro1 <= push_macro;
+      row1 <= push_row;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && push && !pop)
+      assert (count != 2'd2) else $error("chip write buffer overflow");
+  end
+
+endmodule
