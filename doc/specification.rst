@@ -237,9 +237,9 @@ and ``e = (ki + kq) mod 2``. The point belongs to subset::
 
     s = 4*e + 2*a + (a xor b)
 
-This is set partitioning of the integer lattice into eight cosets: the
-lowest label bit splits the points at the largest distance, and the top bit
-at the smallest. Within its subset, the point carries the uncoded value
+This is set partitioning of the integer lattice into eight cosets. Nearest
+neighbours differ in the lowest label bit; points that share it are at a
+squared distance of 8 or more, and points of one subset at 32 or more. Within its subset, the point carries the uncoded value
 ``u``. For ``My`` = 8, ``u = 2*ki + (kq div 2)``. For ``My`` = 4,
 ``u = ki``. For ``My`` = 2 there are no uncoded bits. From a label and
 ``u`` the transmitter finds the point as follows.
@@ -284,7 +284,8 @@ The second candidate ``k2`` does not exist when ``M`` = 2. Otherwise it is
 
 The point ``(k1i, k1q)`` is taken when ``(k1i + k1q) mod 2`` equals the
 subset's ``e``. Otherwise the nearer of ``(k2i, k1q)`` and ``(k1i, k2q)`` is
-taken, the first on a tie, and any that does not exist is skipped. The
+taken, by their exact squared distances and the first on a tie, and any
+that does not exist is skipped. The
 branch metric is::
 
     bm = min(255, ((z_i - vi)^2 + (z_q - vq)^2) >> 6)

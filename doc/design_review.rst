@@ -1,0 +1,252 @@
+Design review
+=============
+
+The plan was reviewed twice, each time by reviewers who had no part in it
+and were given only the requirements and the plan. The first round read the
+architecture (R1 to R11). The second read the specification and interface
+description that replaced it (S1 to S16). A third set of cases (P1 to P5)
+came from a further reading of the architecture. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run
+that covers it. Testbench runs are named by their ``+test`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight channels in step at K = 16, C = 32, 128-QAM: a grant held
+       while a 96-word mini-slot is still being decoded puts the last word
+       at about 47,800 cycles after the last chip.
+     - serious
+     - Packets of at most 16 words behind a header; ``dec_valid`` only for
+       a packet that is whole in the FIFO; FIFO of two packets.
+     - ``workload`` (frame latency figure)
+   * - R2
+     - Two channels with the same settings send identical headers.
+     - serious
+     - The arbiter puts the channel number in bits 34:32 of the first beat.
+     - ``same_config``
+   * - R3
+     - 24 lanes, K = 13, C = 2: one macro serves five streams.
+     - serious
+     - ``LANES`` within 12 to 20, with the reason in the specification.
+     - assertion in the read scheduler; ``c2k13``
+   * - R4
+     - A toggle handshake replays the last write after ``rst_n`` alone, or
+       completes a new access at once after ``hresetn`` alone.
+     - serious
+     - Four-phase handshake, each side low in its own reset, core-in-reset
+       flag in ``hclk``.
+     - ``core_reset``, ``fabric_reset``, ``first_cycle``
+   * - R5
+     - A registered ``dec_ready`` loses one word and repeats another.
+     - serious
+     - The ``dec_`` link has a stated ready latency and the first station
+       keeps room for the words in flight (two, see P4).
+     - ``backpressure``
+   * - R6
+     - After ``rst_n`` alone the frame counter restarts at 0 and every
+       later hop is wrong.
+     - serious
+     - The counter is invalid until a register write gives the next
+       frame's number.
+     - ``core_reset``
+   * - R7
+     - ``mac_ready`` low for 250,000 cycles at K = 16: frame n + 1
+       overwrites interval 0 of frame n.
+     - serious
+     - A frame holds its slots until its last pass ends; the frame being
+       written is dropped and counted.
+     - ``ready_low``
+   * - R8
+     - The chip macros' pins can't face south without a quarter turn.
+     - serious
+     - Macros in R0 or MY with their pin sides facing vertical channels.
+     - floorplan check in CI; placement run record
+   * - R9
+     - Four partitions and three channels leave 1 um of margin in a
+       530 um die.
+     - minor
+     - Die derived from the partition outline with its margins.
+     - top floorplan run record
+   * - R10
+     - Balancing the top's port registers to the partitions puts their
+       clock about 0.5 ns late.
+     - minor
+     - The top's port registers form their own balanced group.
+     - top clock tree run and flat timing
+   * - R11
+     - A 127-chip m-sequence sums to -1, so its shifts are not orthogonal
+       to code 0 without the right leading chip.
+     - minor
+     - Leading chip of the sequence's minority value.
+     - model test of every pair of the 128 codes
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The specification gave no outline, macro placement, pin layers, band
+       width, M6 corridor or split of the IR limit.
+     - serious
+     - Floorplan and power sections derived in the specification.
+     - floorplan check in CI; IR figures of the sign-off runs
+   * - S2
+     - No clock plan and no budget for any partition port.
+     - serious
+     - Clocking section and the partition's port budgets in its sign-off
+       configuration.
+     - partition sign-off timing; flat timing
+   * - S3
+     - QPSK, C = 2, K = 2, z = (-60,-60), (-60,16), (60,60), (60,60): a
+       branch with ``x2`` = 1 wins and the released bit is wrong.
+     - serious
+     - QPSK compares only the two branches with ``x2`` = 0.
+     - model test of this case; ``modulations``
+   * - S4
+     - A transfer in the first cycle after ``hresetn`` rises meets flops
+       still in reset and ends with OKAY but no effect.
+     - serious
+     - The fabric reset releases with the pin; assertion stays
+       synchronized.
+     - ``first_cycle``
+   * - S5
+     - LANES = 20, C = 2, K = 10: a frame's last chip word can still be in
+       the write buffer when its first pass reads the row.
+     - serious
+     - A frame's last word is written at once, before the frame enters the
+       queue.
+     - ``c2k13`` and the read scheduler's assertion
+   * - S6
+     - After ``hresetn``, a new transfer overwrites the address and data
+       registers that an abandoned access still uses.
+     - serious
+     - Crossing registers load only with the request; the core copies them.
+     - ``fabric_reset``
+   * - S7
+     - The metric spread claim of below 1,024 is false (1,083 in the S3
+       case).
+     - minor
+     - Stated bounds 1,278 and 1,533, both below 2,048.
+     - model test of the spread
+   * - S8
+     - The lane range is narrowed from 12 to 32 down to 12 to 20, and
+       262,144 / LANES is not exact when LANES does not divide 2,048.
+     - minor
+     - No change to the range: the requirements accept any lane count from
+       12 to 32 as the design's size, and the design takes one within 12
+       to 20 for the stated reason. Figures use 128 ceil(N / LANES).
+     - ``workload`` (despread figure)
+   * - S9
+     - With chips every cycle at 12 lanes a frame waits for others and
+       takes about 32,500 cycles; one budget line was 63 instead of 119.
+     - minor
+     - The latency promise is conditioned on the rated chip rate; the
+       budget is totalled.
+     - ``workload``
+   * - S10
+     - The queue and ring rules leave drop outcomes open.
+     - minor
+     - Queue of four besides the frame in despread; start slot and check
+       cycle stated.
+     - ``ready_low``
+   * - S11
+     - A channel disabled and enabled again in mid-frame joins two frames'
+       chips into one.
+     - minor
+     - ``frame_start`` reaches every channel; a frame cut short is dropped.
+     - ``modulations`` (disabled channels)
+   * - S12
+     - Register writes one cycle before ``frame_start``, reads of changing
+       counters, CHANNEL_ENABLE and FRAME_LOAD races had no outcome.
+     - minor
+     - Rows added to the interface's contention table.
+     - ``unused_codes`` (setting change between frames)
+   * - S13
+     - A short ``rst_n`` pulse can be missed by the fabric, which then
+       repeats an access.
+     - minor
+     - ``rst_n`` at least 16 cycles; the core takes a request only after
+       seeing it low; ERROR window stated.
+     - ``core_reset``, ``first_cycle``
+   * - S14
+     - On ``rst_n`` the partitions can still send words into stations that
+       are already in reset.
+     - minor
+     - Receiving stations take the reset through the same two registers.
+     - ``core_reset``
+   * - S15
+     - The write-stall rule was stated two ways.
+     - minor
+     - One rule: first in, first out, forced on a third word or a frame's
+       last, stall only when a stream needed the macro.
+     - ``workload`` (despread figure)
+   * - S16
+     - Packet split, first grant after reset, what DESPREAD_CYCLE counts
+       and the 32-cycle hold-off were open.
+     - minor
+     - Each stated in the specification.
+     - ``workload``, ``same_config``, ``fabric_reset``
+
+Further cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After ``hresetn`` alone, the core acknowledges an abandoned read and
+       the fabric completes a new access with it.
+     - serious
+     - Hold-off of 32 ``hclk`` cycles and a low acknowledge before a new
+       request; crossing registers are not reset.
+     - ``fabric_reset``
+   * - P2
+     - An asynchronously asserted reset reaching synchronous-reset flops
+       clears the address flops but not the request flop, creating a write.
+     - serious
+     - Reset assertion is synchronized in both domains before it reaches
+       functional flops.
+     - ``core_reset``, ``fabric_reset``
+   * - P3
+     - Frames overlap, but K, C, modulation and frame number were not tied
+       to a frame.
+     - serious
+     - Settings and number are captured at ``frame_start`` and kept with
+       the frame; completed frames queue in order.
+     - ``unused_codes``
+   * - P4
+     - The ``dec_`` link's ready latency is two cycles, not one, so a
+       one-word margin loses data.
+     - serious
+     - Ready latency two; the first station keeps room for two words.
+     - ``backpressure``
+   * - P5
+     - C = 3, K = 16 leaves two codes in each interval in no mini-slot.
+     - minor
+     - A frame has floor(128 / C) mini-slots; the rest of the codes are
+       unused.
+     - model test; ``unused_codes``
