@@ -109,7 +109,7 @@ A frame is also dropped, and counted, in these cases.
    =====================================================  ================
    ``frame_start`` after some but not all of its chips    short-frame drop
    last chip while four completed frames wait             queue drop
-   settings out of range at ``frame_start``               settings drop
+   settings out of range, at the frame's first chip       settings drop
    =====================================================  ================
 
 Settings are out of range when ``C`` is below 2 or above 32, when the
@@ -453,8 +453,8 @@ for at least 16 ``clk`` cycles, so that the fabric side always sees it.
 The fabric reset ``hresetn`` asserts through a two-flop synchronizer and
 releases with ``hresetn`` itself, which AHB-Lite deasserts on an ``hclk``
 edge. The bridge therefore takes a transfer in the first cycle after
-``hresetn`` rises. ``hresetn`` must stay low for at least two ``hclk``
-cycles.
+``hresetn`` rises. ``hresetn`` must stay low for at least three ``hclk``
+edges, and ``hreadyout`` is high whenever ``hresetn`` is low.
 
 A reset of the core domain alone (``rst_n``) resets the partitions, the
 chip feed, the frame-timing unit, the arbiter and the core side of the
