@@ -249,13 +249,21 @@ def start_metrics():
     return [0] + [METRIC_START] * (STATES - 1)
 
 
-def acs_step(metrics, branch):
+def acs_decisions(modulation):
+    # qpsk compares only x2 = 0, because a branch to subsets 4 to 7 at metric 255 can still win
+    # from a much smaller path metric
+    if modulation == QPSK:
+        return range(2)
+    return range(4)
+
+
+def acs_step(metrics, branch, modulation):
     new_metrics = []
     decisions = []
     for state in range(STATES):
         best_metric = None
         best_decision = 0
-        for decision in range(4):
+        for decision in acs_decisions(modulation):
             candidate = (metrics[predecessor(state, decision)]
                          + branch[branch_label(state, decision)]) % METRIC_MODULUS
             if best_metric is None or metric_less(candidate, best_metric):
@@ -318,7 +326,7 @@ def decode_minislot(metrics_per_step, uncoded_per_step, modulation):
     released = []
 
     for step in range(steps):
-        metrics, step_decisions, best_state = acs_step(metrics, metrics_per_step[step])
+        metrics, step_decisions, best_state = acs_step(metrics, metrics_per_step[step], modulation)
         decisions.append(step_decisions)
         best_states.append(best_state)
         if step in starts:

@@ -105,6 +105,37 @@ def test_noisy_frame_is_corrected(modulation):
     assert minislot_words(decode(frame)) == sent_words(frame)
 
 
+def test_qpsk_releases_best_legal_path():
+    # C = 2, K = 2 gives S = 4 and one data bit, and gain 2 makes z equal to the chip amplitude
+    frame_number = 3
+    targets = [(-60, -60), (-60, 16), (60, 60), (60, 60)]
+    codes = model.code_table()
+    chips_i = np.zeros((2, 128), dtype=np.int64)
+    chips_q = np.zeros((2, 128), dtype=np.int64)
+    for index, (zi, zq) in enumerate(targets):
+        _, interval, logical = model.symbol_position(index, 2, 2)
+        code = codes[model.physical_code(logical, interval, frame_number)]
+        chips_i[interval] += zi * code
+        chips_q[interval] += zq * code
+    assert chips_i.min() >= -128 and chips_i.max() <= 127
+    assert chips_q.min() >= -128 and chips_q.max() <= 127
+
+    sums_i, sums_q = model.despread(chips_i.ravel(), chips_q.ravel(), 2, 2, frame_number)
+    scaled = [(model.scale(i, 2), model.scale(q, 2)) for i, q in zip(sums_i[:4], sums_q[:4])]
+    assert scaled == targets
+    metrics = [model.branch_metrics(zi, zq, model.QPSK)[0] for zi, zq in targets]
+    assert metrics[0][:4] == [60, 120, 180, 120] and metrics[1][:4] == [46, 30, 90, 106]
+
+    # the legal paths cost 180 + 30 + 180 + 60 = 450 for x1 = 1 and 60 + 46 + 180 + 180 = 466 for x1 = 0
+    packets = model.decode_frame(chips_i.ravel(), chips_q.ravel(), 2, 2, model.QPSK, 2, frame_number)
+    assert len(packets) == 64
+    assert packets[0] == [model.header_word(frame_number, 0, 0, 1, True, False), 1]
+
+    # with x2 = 1 taking part, labels 0, 0, 4, 2 at 421 would win and release x1 = 0
+    assert model.decode_minislot(metrics, [[0] * 8] * 4, model.QPSK) == [1]
+    assert model.decode_minislot(metrics, [[0] * 8] * 4, 1) == [0, 0]
+
+
 def test_wrong_frame_number_fails_to_decode():
     rng = np.random.default_rng(8)
     frame = transmitter.transmit_frame(4, 8, 2, 300, rng)

@@ -215,33 +215,49 @@ def test_metric_comparison_wraps(a, b, less):
     assert model.metric_less(a, b) == less
 
 
-def test_acs_tie_takes_smallest_decision():
-    metrics, decisions, best = model.acs_step([7] * 8, [3] * 8)
+@pytest.mark.parametrize("modulation", [0, 2])
+def test_acs_tie_takes_smallest_decision(modulation):
+    metrics, decisions, best = model.acs_step([7] * 8, [3] * 8, modulation)
     assert metrics == [10] * 8
     assert decisions == [0] * 8
     assert best == 0
 
     branch = [9, 9, 1, 1, 1, 1, 9, 9]
-    metrics, decisions, best = model.acs_step([0] * 8, branch)
+    metrics, decisions, best = model.acs_step([0] * 8, branch, modulation)
     assert decisions == [1] * 8
     assert best == 0
 
 
 def test_acs_best_state_lowest_index_on_tie():
-    _, _, best = model.acs_step([0, 5, 5, 5, 5, 5, 5, 5], [0, 5, 0, 5, 0, 5, 0, 5])
+    _, _, best = model.acs_step([0, 5, 5, 5, 5, 5, 5, 5], [0, 5, 0, 5, 0, 5, 0, 5], 3)
     assert best == 0
     start = [4, 4, 4, 4, 4, 4, 4, 4]
     branch = [6, 2, 6, 6, 6, 6, 6, 6]
-    metrics, _, best = model.acs_step(start, branch)
+    metrics, _, best = model.acs_step(start, branch, 3)
     assert metrics == [10, 10, 10, 10, 6, 6, 6, 6]
     assert best == 4
 
 
-def unbounded_acs(metrics, branch):
+def test_qpsk_acs_compares_only_x2_zero():
+    # state 2 has predecessors 4 and 6 for x2 = 0 and 0 and 2 for x2 = 1
+    start = [0, 900, 0, 900, 900, 900, 900, 900]
+    branch = [10, 10, 10, 10, 255, 255, 255, 255]
+    metrics, decisions, best = model.acs_step(start, branch, model.QPSK)
+    assert all(decision < 2 for decision in decisions)
+    assert metrics[2] == 910 and decisions[2] == 0
+    assert metrics[0] == 10 and decisions[0] == 0
+    assert best == 0
+
+    metrics, decisions, _ = model.acs_step(start, branch, 1)
+    assert metrics[2] == 255 and decisions[2] == 2
+
+
+def unbounded_acs(metrics, branch, modulation):
+    choices = range(2) if modulation == model.QPSK else range(4)
     new_metrics = []
     decisions = []
     for state in range(8):
-        sums = [metrics[model.predecessor(state, d)] + branch[model.branch_label(state, d)] for d in range(4)]
+        sums = [metrics[model.predecessor(state, d)] + branch[model.branch_label(state, d)] for d in choices]
         new_metrics.append(min(sums))
         decisions.append(sums.index(min(sums)))
     return new_metrics, decisions, new_metrics.index(min(new_metrics))
@@ -257,14 +273,16 @@ def test_wrapping_metrics_match_unbounded(kind):
         if step % 1000 == 0:
             wrapped = model.start_metrics()
             exact = model.start_metrics()
+        modulation = 4
         if kind == "uniform":
             branch = [int(x) for x in rng.integers(0, 256, 8)]
         elif kind == "extremes":
             branch = [int(x) for x in rng.choice([0, 1, 254, 255], 8, p=[0.05, 0.05, 0.45, 0.45])]
         else:
             branch = [int(x) for x in rng.integers(0, 256, 4)] + [255] * 4
-        wrapped, wrapped_decisions, wrapped_best = model.acs_step(wrapped, branch)
-        exact, exact_decisions, exact_best = unbounded_acs(exact, branch)
+            modulation = model.QPSK
+        wrapped, wrapped_decisions, wrapped_best = model.acs_step(wrapped, branch, modulation)
+        exact, exact_decisions, exact_best = unbounded_acs(exact, branch, modulation)
         assert wrapped_decisions == exact_decisions
         assert wrapped_best == exact_best
         assert wrapped == [metric % 4096 for metric in exact]
@@ -276,8 +294,44 @@ def test_start_metrics():
     assert model.start_metrics() == [0, 1023, 1023, 1023, 1023, 1023, 1023, 1023]
 
 
-def all_paths(steps):
-    for decisions in itertools.product(range(4), repeat=steps):
+def spread_bound(step, modulation):
+    if step >= 3:
+        return 765
+    return 1533 if modulation == model.QPSK else 1278
+
+
+def metric_spreads(branches, modulation):
+    metrics = model.start_metrics()
+    spreads = []
+    for branch in branches:
+        metrics, _, best = model.acs_step(metrics, branch, modulation)
+        spreads.append(max((metric - metrics[best]) % 4096 for metric in metrics))
+    return spreads
+
+
+@pytest.mark.parametrize("modulation", [0, 1, 5])
+def test_metric_spread_stays_within_bound(modulation):
+    rng = np.random.default_rng(20 + modulation)
+    labels = 4 if modulation == model.QPSK else 8
+    for trial in range(300):
+        if trial % 2:
+            branch = rng.choice([0, 255], (12, labels), p=[0.3, 0.7])
+        else:
+            branch = rng.integers(0, 256, (12, labels))
+        branches = [[int(x) for x in row] + [255] * (8 - labels) for row in branch]
+        for step, spread in enumerate(metric_spreads(branches, modulation)):
+            assert spread <= spread_bound(step, modulation) < 2048, (trial, step)
+
+
+def test_metric_spread_bounds_are_reached():
+    # subset 0 free and every other subset at 255
+    branches = [[0] + [255] * 7] * 6
+    assert metric_spreads(branches, 3) == [1278, 510, 510, 510, 510, 510]
+    assert metric_spreads(branches, model.QPSK) == [1278, 1533, 765, 765, 765, 765]
+
+
+def all_paths(steps, choices=range(4)):
+    for decisions in itertools.product(choices, repeat=steps):
         state = 0
         path = []
         for decision in decisions:
@@ -292,23 +346,23 @@ def all_paths(steps):
 @pytest.mark.parametrize("steps", [4, 5, 6])
 def test_short_minislot_decodes_best_path(steps):
     rng = np.random.default_rng(steps)
-    paths = list(all_paths(steps))
+    paths = {0: list(all_paths(steps, range(2))), 5: list(all_paths(steps))}
     checked = 0
     for _ in range(30):
         metrics = [[int(x) for x in rng.integers(0, 256, 8)] for _ in range(steps)]
         values = [[int(x) for x in rng.integers(0, 16, 8)] for _ in range(steps)]
-        costs = sorted((sum(metrics[t][label] for t, (label, _, _) in enumerate(path)), index)
-                       for index, path in enumerate(paths))
-        if costs[0][0] == costs[1][0]:
-            continue
-        best = paths[costs[0][1]]
         for modulation in (0, 5):
+            costs = sorted((sum(metrics[t][label] for t, (label, _, _) in enumerate(path)), index)
+                           for index, path in enumerate(paths[modulation]))
+            if costs[0][0] == costs[1][0]:
+                continue
+            best = paths[modulation][costs[0][1]]
             expected = []
             for t, (label, x1, x2) in enumerate(best):
                 expected += model.step_bits(x1, x2, values[t][label], t >= steps - 3, modulation)
             assert model.decode_minislot(metrics, values, modulation) == expected
-        checked += 1
-    assert checked >= 20
+            checked += 1
+    assert checked >= 40
 
 
 # trace-back
