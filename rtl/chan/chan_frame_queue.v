@@ -6,8 +6,10 @@ module chan_frame_queue #(
   input              push,
   input  [WIDTH-1:0] push_record,
   input              pop,
+  input              start,
   output [WIDTH-1:0] head_record,
-  output reg [2:0]   count
+  output reg [2:0]   count,
+  output reg [2:0]   waiting
 );
 
   reg [WIDTH-1:0] entries [0:3];
@@ -15,6 +17,17 @@ module chan_frame_queue #(
   reg [1:0]       tail;
 
   assign head_record = entries[head];
+
+  // the sequencer takes a record up to two passes ahead of its frame, so a
+  // frame counts as waiting until its first pass starts
+  always @(posedge clk) begin
+    if (!rst_n)
+      waiting <= 3'd0;
+    else if (push && !start)
+      waiting <= waiting + 3'd1;
+    else if (start && !push)
+      waiting <= waiting - 3'd1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -43,6 +56,10 @@ module chan_frame_queue #(
       assert (count != 3'd4) else $error("frame queue overflow");
     if (rst_n && pop)
       assert (count != 3'd0) else $error("frame queue underflow");
+    if (rst_n)
+      assert (waiting >= count && waiting <= 3'd4) else $error("frame queue holds %0d records for %0d waiting frames", count, waiting);
+    if (rst_n && start)
+      assert (waiting != 3'd0) else $error("frame started with none waiting");
   end
 
 endmodule

@@ -33,6 +33,7 @@ module chan_pass_ctrl (
   output reg [5:0]  lane_codes,
   output reg [3:0]  lane_intervals,
   output            release_slots,
+  output            frame_begin,
   output reg [31:0] despread_cycles,
   output            busy
 );
@@ -47,7 +48,7 @@ module chan_pass_ctrl (
   reg [31:0] cycle_count;
 
   assign cycle = pass_cycle[1:0];
-  assign busy = pass_taken || lane_valid;
+  assign busy = counting;
 
   wire at_121 = pass_cycle == 7'd121;
   wire at_127 = pass_last;
@@ -134,8 +135,8 @@ module chan_pass_ctrl (
   end
 
   // despread cycles from the first cycle of a frame's first pass to the
-  // last cycle of its last pass
-  wire frame_begin = run && pass_first && lane_valid && lane_first;
+  // last cycle of its last pass. a stall in cycle 0 of the first pass counts
+  assign frame_begin = pass_first && lane_valid && lane_first && !counting;
 
   always @(posedge clk) begin
     if (!rst_n) begin

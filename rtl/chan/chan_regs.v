@@ -6,7 +6,9 @@ module chan_regs #(
   input             reg_write,
   input             reg_read,
   input      [5:0]  reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input      [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output reg [31:0] reg_rdata,
   output reg [3:0]  config_intervals,
   output reg [6:0]  config_codes,

@@ -20,8 +20,7 @@ module chan_sequencer #(
   output reg [2:0]         next_modulation,
   output reg [7:0]         next_gain,
   output reg [5:0]         next_codes,
-  output reg [3:0]         next_intervals,
-  output                   busy
+  output reg [3:0]         next_intervals
 );
 
   localparam integer LAST_LANE = LANES - 1;
@@ -97,7 +96,6 @@ module chan_sequencer #(
   reg [8:0]  phase_counts;
 
   assign queue_pop = !frame_valid && queue_count != 3'd0 && !final_pending;
-  assign busy = frame_valid;
 
   wire start_pass = frame_ready && !next_valid && !running && !stage_valid;
 

@@ -30,9 +30,11 @@ module chan_write_buffer (
   assign head_macro = macro0;
   assign head_row = row0;
 
-  // a full buffer, or the last word of a completed frame, takes the next cycle
-  assign head_forced = count == 2'd2 || (head_valid && final0);
+  // the head goes in regardless when a third word arrives on a full buffer,
+  // and up to and including a frame's last word, which is written in the
+  // cycle after it enters unless the buffer was full
   assign final_pending = (head_valid && final0) || (count == 2'd2 && final1);
+  assign head_forced = final_pending || (push && head_valid && (count == 2'd2 || push_final));
 
   wire load0 = push && (count == 2'd0 || (pop && count == 2'd1));
   wire load1 = push && ((count == 2'd1 && !pop) || (count == 2'd2 && pop));

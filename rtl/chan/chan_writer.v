@@ -35,6 +35,7 @@ module chan_writer (
   reg [1:0]  next_macro;
   reg [2:0]  next_row;
   reg [4:0]  room;
+  reg        settings_pending;
   reg [47:0] pack;
 
   reg [3:0]  intervals;
@@ -66,15 +67,25 @@ module chan_writer (
   wire ring_full = index_now == 7'd0 && {1'b0, interval_now} >= room;
   wire chip_stored = chip_taken && !ring_full;
   wire interval_end = index_now == 7'd127;
-  wire frame_end = chip_stored && interval_end && interval_now == intervals;
+
+  // words and frames never end on chip 0, so frame_start, the settings check
+  // and the ring check are left out here to keep the buffer's forced write short
+  wire chip_later = chip_valid && !frame_start && writing;
+  wire frame_end = chip_later && chip_index == 7'd127 && interval == intervals;
 
   assign ring_drop = chip_taken && ring_full;
   assign queue_drop = frame_end && queue_full;
   assign record_push = frame_end && !queue_full;
-  assign short_drop = frame_start && writing;
-  assign settings_drop = frame_start && !settings_ok;
 
-  assign word_push = chip_stored && index_now[1:0] == 2'd3;
+  // a frame that gets no chip at all is discarded without a count, so a
+  // settings drop is counted with the frame's first chip
+  wire chips_seen = chip_index != 7'd0 || interval != 4'd0;
+  wire settings_bad = frame_start ? !settings_ok : settings_pending;
+
+  assign short_drop = frame_start && writing && chips_seen;
+  assign settings_drop = settings_bad && chip_valid;
+
+  assign word_push = chip_later && chip_index[1:0] == 2'd3;
   assign word_data = {chip_q, chip_i, pack};
   assign word_macro = macro_now;
   assign word_row = {row_now, index_now[6:2]};
@@ -90,6 +101,7 @@ module chan_writer (
     if (!rst_n) begin
       writing <= 1'b0;
       frame_seen <= 1'b0;
+      settings_pending <= 1'b0;
       chip_index <= 7'd0;
       interval <= 4'd0;
       slot_macro <= 2'd0;
@@ -100,6 +112,8 @@ module chan_writer (
     end else begin
       if (frame_start)
         frame_seen <= 1'b1;
+
+      settings_pending <= settings_bad && !chip_valid;
 
       if (ring_drop || frame_end)
         writing <= 1'b0;

@@ -64,7 +64,7 @@ module scdma_chan #(
   wire        writing;
   wire        frame_seen;
   wire [2:0]  queue_count;
-  wire        sequencer_busy;
+  wire [2:0]  queue_waiting;
   wire        pass_busy;
   wire        hold_full;
   wire        decoder_busy;
@@ -91,8 +91,8 @@ module scdma_chan #(
     .config_modulation (config_modulation),
     .config_gain       (config_gain),
     .writing           (writing),
-    .despreading       (sequencer_busy || pass_busy || hold_full),
-    .frames_waiting    (queue_count),
+    .despreading       (pass_busy || hold_full),
+    .frames_waiting    (queue_waiting),
     .decoder_busy      (decoder_busy),
     .frame_seen        (frame_seen),
     .ring_drop         (ring_drop),
@@ -127,7 +127,7 @@ module scdma_chan #(
     .config_codes      (config_codes),
     .config_modulation (config_modulation),
     .config_gain       (config_gain),
-    .queue_full        (queue_count[2]),
+    .queue_full        (queue_waiting[2]),
     .release_slots     (release_slots),
     .release_intervals (lane_intervals),
     .word_push         (word_push),
@@ -172,6 +172,7 @@ module scdma_chan #(
 
   wire        queue_pop;
   wire [41:0] queue_head;
+  wire        frame_begin;
 
   chan_frame_queue #(
     .WIDTH (42)
@@ -181,8 +182,10 @@ module scdma_chan #(
     .push        (record_push),
     .push_record (record),
     .pop         (queue_pop),
+    .start       (frame_begin),
     .head_record (queue_head),
-    .count       (queue_count)
+    .count       (queue_count),
+    .waiting     (queue_waiting)
   );
 
   // pass sequencer
@@ -223,8 +226,7 @@ module scdma_chan #(
     .next_modulation    (next_modulation),
     .next_gain          (next_gain),
     .next_codes         (next_codes),
-    .next_intervals     (next_intervals),
-    .busy               (sequencer_busy)
+    .next_intervals     (next_intervals)
   );
 
   // pass control and read schedule
@@ -278,6 +280,7 @@ module scdma_chan #(
     .lane_codes         (lane_codes),
     .lane_intervals     (lane_intervals),
     .release_slots      (release_slots),
+    .frame_begin        (frame_begin),
     .despread_cycles    (despread_cycles),
     .busy               (pass_busy)
   );
