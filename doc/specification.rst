@@ -32,7 +32,7 @@ Overview
    frame                               ``K`` intervals, ``K`` = 1 to 16
    codes                               128, one symbol per code and interval
    mini-slot                           ``C`` codes over all ``K`` intervals, ``C`` = 2 to 32
-   lanes (``LANES``)                   16 (accepted range 12 to 20)
+   lanes (``LANES``)                   12 (accepted range 12 to 20)
    despread of a full frame            128*ceil(2048 / ``LANES``) cycles plus stalls
    trellis code                        8 states, rate 2/3, four branches per state
    modulations                         QPSK, 8-, 16-, 32-, 64- and 128-QAM
@@ -81,12 +81,14 @@ write acts from the next frame on. A register write in the cycle of
 ``frame_start`` acts from the frame after that.
 
 Chip words wait in a write buffer of two entries, first in, first out, for
-a cycle in which no stream reads their macro. A word is written regardless
-of the streams in the cycle after it enters the buffer when a third word
-arrives with both entries full, and when it is the last word of a frame.
-The despread stalls in that cycle only if a stream read of the same macro
-was due in it. A frame therefore enters the queue only once all its words
-are in the ring, and no stream can read a row that is still in the buffer.
+a cycle in which no stream reads their macro. When a third word arrives
+with both entries full, the word at the head is written in that cycle
+regardless of the streams. A frame's last word is written at once in the
+same way, after any word ahead of it. The despread stalls in such a cycle
+only if a stream read of the same macro was due in it. A frame's record
+enters the queue at its last chip, and its first pass waits until its last
+word is in the ring, so no stream can read a row that is still in the
+buffer.
 
 Slot ownership and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,8 +188,8 @@ mini-slots. Up to 20 lanes no macro then serves more than four streams; from
 At the end of a pass the sums move to a holding register and drain to the
 decoder one symbol a cycle, in order. The next pass starts in the following
 cycle. If the holding register has not drained when the next pass ends, the
-lanes wait. A frame takes ``ceil(N / LANES)`` passes of 128 cycles, 16,384
-cycles at 16 lanes for ``N`` = 2,048, plus the stall cycles of the write
+lanes wait. A frame takes ``ceil(N / LANES)`` passes of 128 cycles, 21,888
+cycles at 12 lanes for ``N`` = 2,048, plus the stall cycles of the write
 buffer.
 
 The despread-cycle register gives the cycles from the start of a frame's
@@ -387,7 +389,7 @@ Frame latency
 Every frame's last beat leaves within 25,000 cycles of the frame's last chip
 at the top's ports while ``mac_ready`` is high and each channel's chips
 arrive at no more than 5.12 Mchip/s. Frames are then at least 25,000 cycles
-apart, so no frame waits for another one's despread. The budget at 16 lanes
+apart, so no frame waits for another one's despread. The budget at 12 lanes
 and the largest frame (``K`` = 16, ``C`` = 32, 128-QAM, all eight channels
 in step) is as follows.
 
@@ -397,17 +399,17 @@ in step) is as follows.
    step                                   cycles
    =====================================  ==============
    chip feed                              4
-   despread, 128 passes                   16,384
-   write stalls at 5.12 Mchip/s           at most 22
+   despread, 171 passes                   21,888
+   write stalls at 5.12 Mchip/s           at most 29
    drain and decoder of the last pass     about 250
    trace-back of the last window          about 100
    top relays and arbiter                 about 20
    seven packets of other channels        119
-   total                                  about 16,900
+   total                                  about 22,400
    =====================================  ==============
 
 A 16-word packet takes 17 cycles on ``dec_*``, which sets the arbiter's
-pace. The margin of about 8,100 cycles also covers chips that arrive faster
+pace. The margin of about 2,600 cycles also covers chips that arrive faster
 than the rated rate, as in the testbench, as long as a frame's chips take
 at least as long as the previous frame's despread.
 
