@@ -1,0 +1,1751 @@
+`timescale 1ns / 1ps
+
+module scdma_tb;
+
+  localparam int CHANNELS = 8;
+  localparam int CHIP_RECORDS = 1 << 17;
+  localparam int EXPECT_RECORDS = 1 << 16;
+  localparam int CHANNEL_WORDS = 1 << 13;
+  localparam int FRAMES = 16;
+  localparam int CONFIG_RECORDS = 256;
+  localparam int TRANSFERS = 32;
+  localparam int LATENCY_LIMIT = 25000;
+  localparam int PRINTED_ERRORS = 30;
+
+  // register map
+  localparam logic [15:0] IDENTITY_ADDRESS = 16'h0000;
+  localparam logic [15:0] CAPABILITY_ADDRESS = 16'h0004;
+  localparam logic [15:0] CHANNEL_ENABLE_ADDRESS = 16'h0008;
+  localparam logic [15:0] FRAME_LOAD_ADDRESS = 16'h000C;
+  localparam logic [15:0] FRAME_STATUS_ADDRESS = 16'h0010;
+  localparam int FRAME_CONFIG = 0;
+  localparam int STATUS = 1;
+  localparam int DROPS_RING = 2;
+  localparam int DROPS_FRAME = 3;
+  localparam int DESPREAD_CYCLE = 4;
+  localparam int FRAMES_DONE = 5;
+  localparam int LAST_FRAME = 6;
+  localparam int CHANNEL_CAPABILITY = 7;
+  localparam logic [31:0] IDENTITY_VALUE = 32'h5CD7_0100;
+  localparam logic [31:0] FRAME_CONFIG_MASK = 32'h00FF_77FF;
+  localparam logic [31:0] ALL_BITS = 32'hFFFF_FFFF;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] BYTE = 3'd0;
+  localparam logic [2:0] HALFWORD = 3'd1;
+  localparam logic [2:0] WORD = 3'd2;
+  localparam logic [2:0] DOUBLEWORD = 3'd3;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        frame_strobe = 1'b0;
+  logic        chip_valid = 1'b0;
+  logic [2:0]  chip_channel = 3'd0;
+  logic [7:0]  chip_i = 8'd0;
+  logic [7:0]  chip_q = 8'd0;
+  wire         mac_valid;
+  wire  [63:0] mac_data;
+  wire         mac_last;
+  logic        mac_ready = 1'b0;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel = 1'b0;
+  logic [15:0] haddr = 16'd0;
+  logic [1:0]  htrans = IDLE;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = WORD;
+  logic [2:0]  hburst = 3'd0;
+  logic [3:0]  hprot = 4'b0011;
+  logic [31:0] hwdata = 32'd0;
+  wire         hready;
+  wire         hreadyout;
+  wire  [31:0] hrdata;
+  wire         hresp;
+  logic        scan_en = 1'b0;
+  logic [17:0] scan_in = 18'd0;
+  wire  [17:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  scdma_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .frame_strobe (frame_strobe),
+    .chip_valid   (chip_valid),
+    .chip_channel (chip_channel),
+    .chip_i       (chip_i),
+    .chip_q       (chip_q),
+    .mac_valid    (mac_valid),
+    .mac_data     (mac_data),
+    .mac_last     (mac_last),
+    .mac_ready    (mac_ready),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hrdata       (hrdata),
+    .hresp        (hresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.0;
+  int unsigned cycle = 0;
+  int unsigned hcycle = 0;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 2.5 ns with an odd offset, so the two clocks drift through every phase
+  initial begin : fabric_clock
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // errors
+  int errors = 0;
+  int unsigned watchdog_cycles = 100000;
+
+  function automatic void report_error(input string message);
+    errors++;
+    if (errors <= PRINTED_ERRORS)
+      $display("check failed at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic logic [15:0] channel_address(input int channel, input int index);
+    return 16'h1000 + 16'(channel) * 16'h0100 + 16'(index) * 16'd4;
+  endfunction
+
+  // seeded draws, one state for each user so that process order does not matter
+  logic [31:0] ready_random = 32'h2545_F491;
+  logic [31:0] chip_random = 32'h9E37_79B9;
+  logic [31:0] data_random = 32'h6A09_E667;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // case data
+  logic [31:0] chip_record [CHIP_RECORDS];
+  logic [63:0] expect_record [EXPECT_RECORDS];
+  logic [47:0] config_record [CONFIG_RECORDS];
+  logic [63:0] frame_config_record [CONFIG_RECORDS];
+  int chip_count = 0;
+  int expect_total = 0;
+  int config_count = 0;
+  int frame_config_count = 0;
+  int frame_count = 0;
+  int frame_first [FRAMES];
+  int frame_end [FRAMES];
+  logic [15:0] frame_number [FRAMES];
+  logic [7:0] frame_expected_channels [FRAMES];
+
+  logic [32:0] expect_word [CHANNELS][CHANNEL_WORDS];
+  bit expect_header [CHANNELS][CHANNEL_WORDS];
+  int expect_count [CHANNELS];
+  int expect_next [CHANNELS];
+
+  // same_config copies one channel's chips onto a second channel
+  int mirror_from = -1;
+  int mirror_to = -1;
+
+  function automatic int frame_index(input logic [15:0] number);
+    for (int frame = 0; frame < frame_count; frame++)
+      if (frame_number[frame] == number)
+        return frame;
+    return -1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int channel;
+    int position;
+    int frame;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    folder = {folder, "/", name, "/"};
+
+    // a missing or unreadable file leaves its count at all ones, which no case can hold
+    chip_record[0] = '1;
+    expect_record[0] = '1;
+    config_record[0] = '1;
+    frame_config_record[0] = '1;
+    $readmemh({folder, "chips.hex"}, chip_record);
+    $readmemh({folder, "expect.hex"}, expect_record);
+    $readmemh({folder, "config.hex"}, config_record);
+    $readmemh({folder, "frame_config.hex"}, frame_config_record);
+
+    if ($isunknown(chip_record[0]) || chip_record[0] >= CHIP_RECORDS
+        || $isunknown(expect_record[0]) || expect_record[0] >= EXPECT_RECORDS
+        || $isunknown(config_record[0]) || config_record[0] >= CONFIG_RECORDS
+        || $isunknown(frame_config_record[0]) || frame_config_record[0] >= CONFIG_RECORDS) begin
+      report_error({"case files missing or unreadable in ", folder});
+      return;
+    end
+    chip_count = int'(chip_record[0]);
+    expect_total = int'(expect_record[0]);
+    config_count = int'(config_record[0]);
+    frame_config_count = int'(frame_config_record[0]);
+
+    // frames start at strobe records
+    frame_count = 0;
+    for (int index = 1; index <= chip_count; index++) begin
+      if ($isunknown(chip_record[index])) begin
+        report_error($sformatf("chips.hex record %0d unreadable", index));
+        return;
+      end
+      if (chip_record[index][31]) begin
+        if (frame_count == FRAMES) begin
+          report_error("too many frames in chips.hex");
+          return;
+        end
+        if (frame_count > 0)
+          frame_end[frame_count - 1] = index;
+        frame_first[frame_count] = index;
+        frame_number[frame_count] = chip_record[index][15:0];
+        frame_expected_channels[frame_count] = 8'd0;
+        frame_count++;
+      end else if (frame_count == 0) begin
+        report_error("chips.hex does not begin with a strobe");
+        return;
+      end
+    end
+    if (frame_count > 0)
+      frame_end[frame_count - 1] = chip_count + 1;
+
+    // expected words, one stream a channel
+    for (int index = 0; index < CHANNELS; index++) begin
+      expect_count[index] = 0;
+      expect_next[index] = 0;
+    end
+    for (int index = 1; index <= expect_total; index++) begin
+      if ($isunknown(expect_record[index]) || expect_record[index][63]) begin
+        report_error($sformatf("expect.hex record %0d unreadable", index));
+        return;
+      end
+      channel = int'(expect_record[index][62:60]);
+      position = expect_count[channel];
+      if (position == CHANNEL_WORDS) begin
+        report_error("too many expected words");
+        return;
+      end
+      expect_word[channel][position] = expect_record[index][32:0];
+      expect_header[channel][position] = position == 0 || expect_word[channel][position - 1][32];
+      if (expect_header[channel][position] && expect_record[index][0]) begin
+        frame = frame_index(expect_record[index][31:16]);
+        if (frame < 0)
+          report_error($sformatf("expected packet of frame %0d, which chips.hex lacks", expect_record[index][31:16]));
+        else
+          frame_expected_channels[frame][channel] = 1'b1;
+      end
+      expect_count[channel]++;
+    end
+
+    for (int index = 1; index <= config_count; index++)
+      if ($isunknown(config_record[index]))
+        report_error($sformatf("config.hex record %0d unreadable", index));
+    for (int index = 1; index <= frame_config_count; index++)
+      if ($isunknown(frame_config_record[index]))
+        report_error($sformatf("frame_config.hex record %0d unreadable", index));
+
+    $display("case %s: %0d frames, %0d chip records, %0d expected words", name, frame_count, chip_count, expect_total);
+  endtask
+
+  task automatic mirror_channel(input int from, input int to);
+    mirror_from = from;
+    mirror_to = to;
+    expect_count[to] = expect_count[from];
+    for (int position = 0; position < expect_count[from]; position++) begin
+      expect_word[to][position] = expect_word[from][position];
+      expect_header[to][position] = expect_header[from][position];
+    end
+    for (int frame = 0; frame < frame_count; frame++)
+      frame_expected_channels[frame][to] = frame_expected_channels[frame][from];
+  endtask
+
+  function automatic int frame_symbols(input logic [31:0] frame_config);
+    int intervals;
+    int codes;
+    intervals = int'(frame_config[3:0]) + 1;
+    codes = int'(frame_config[10:4]);
+    if (codes == 0)
+      return 0;
+    return (128 / codes) * codes * intervals;
+  endfunction
+
+  // MAC link monitor
+  int ready_percent = 100;
+  int ready_longest = 1;
+  int ready_hold = 0;
+  logic ready_level = 1'b1;
+
+  bit core_settled = 0;
+  bit monitor_armed = 0;
+  int core_reset_cycles = 0;
+  bit in_packet = 0;
+  logic [2:0] packet_channel;
+  logic [31:0] packet_header;
+  int packet_words_left = 0;
+  bit beat_waiting = 0;
+  logic [63:0] waiting_data;
+  logic waiting_last;
+  int packets_seen = 0;
+  int words_seen = 0;
+  int headers_seen = 0;
+  logic [2:0] granted_channel [4096];
+
+  int unsigned last_chip_cycle [FRAMES][CHANNELS];
+  int unsigned frame_done_cycle [FRAMES][CHANNELS];
+  int minislots_seen [FRAMES][CHANNELS];
+  // only the workload spaces its frames as a real chip rate would. The other runs queue frames back to back,
+  // which no upstream can do, so the frame latency limit is checked in the workload alone.
+  bit latency_limited = 0;
+  int latency_worst = 0;
+
+  function automatic logic draw_ready();
+    if (ready_percent >= 100)
+      return 1'b1;
+    if (ready_percent <= 0)
+      return 1'b0;
+    if (ready_hold == 0) begin
+      ready_random = xorshift(ready_random);
+      ready_level = (ready_random % 100) < ready_percent;
+      ready_random = xorshift(ready_random);
+      ready_hold = 1 + int'(ready_random % ready_longest);
+    end
+    ready_hold--;
+    return ready_level;
+  endfunction
+
+  function automatic string word_role(input bit header, input bit last);
+    if (header)
+      return "(header)";
+    if (last)
+      return "(last data word)";
+    return "(data)";
+  endfunction
+
+  function automatic void compare_word(input int channel, input logic [31:0] word, input bit header, input bit last);
+    int position;
+    logic [32:0] expected;
+    position = expect_next[channel];
+    if (position >= expect_count[channel]) begin
+      report_error($sformatf("channel %0d word %0d: got 0x%08h, but no more words are expected", channel, position, word));
+      return;
+    end
+    expected = expect_word[channel][position];
+    if (expected[31:0] !== word || expected[32] !== last || expect_header[channel][position] != header)
+      report_error($sformatf("channel %0d word %0d: expected 0x%08h %0s, got 0x%08h %0s", channel, position,
+                             expected[31:0], word_role(expect_header[channel][position], expected[32]), word,
+                             word_role(header, last)));
+    expect_next[channel]++;
+    words_seen++;
+  endfunction
+
+  function automatic void packet_done(input int unsigned at_cycle);
+    int frame;
+    int channel;
+    int latency;
+    channel = int'(packet_channel);
+    packets_seen++;
+    frame = frame_index(packet_header[31:16]);
+    if (frame < 0)
+      return;
+    if (packet_header[1])
+      minislots_seen[frame][channel]++;
+    if (packet_header[0]) begin
+      frame_done_cycle[frame][channel] = at_cycle;
+      if (last_chip_cycle[frame][channel] == 0) begin
+        report_error($sformatf("channel %0d finished frame %0d before any of its chips", channel, packet_header[31:16]));
+        return;
+      end
+      latency = int'(at_cycle - last_chip_cycle[frame][channel]);
+      if (latency_limited) begin
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (latency > LATENCY_LIMIT)
+          report_error($sformatf("channel %0d frame %0d left %0d cycles after its last chip, over %0d",
+                                 channel, packet_header[31:16], latency, LATENCY_LIMIT));
+      end
+    end
+  endfunction
+
+  function automatic void take_beat(input logic [63:0] beat, input logic last, input int unsigned at_cycle);
+    if (!in_packet) begin
+      packet_channel = beat[34:32];
+      granted_channel[headers_seen % 4096] = beat[34:32];
+      headers_seen++;
+      packet_header = beat[31:0];
+      packet_words_left = int'(beat[6:2]);
+      if (beat[63:35] != 0)
+        report_error($sformatf("header beat 0x%016h has bits set above the channel number", beat));
+      compare_word(int'(packet_channel), beat[31:0], 1'b1, 1'b0);
+      if (packet_words_left == 0 || packet_words_left > 16) begin
+        report_error($sformatf("channel %0d header 0x%08h has word count %0d", packet_channel, beat[31:0], packet_words_left));
+        packet_words_left = 1;
+      end
+      if (last)
+        report_error($sformatf("channel %0d: mac_last on a header beat", packet_channel));
+      else
+        in_packet = 1;
+      return;
+    end
+
+    compare_word(int'(packet_channel), beat[31:0], 1'b0, packet_words_left == 1);
+    packet_words_left--;
+    if (packet_words_left > 0) begin
+      compare_word(int'(packet_channel), beat[63:32], 1'b0, packet_words_left == 1);
+      packet_words_left--;
+    end else if (beat[63:32] != 0) begin
+      report_error($sformatf("channel %0d: the unused word of the last beat is 0x%08h", packet_channel, beat[63:32]));
+    end
+
+    if (last != (packet_words_left == 0))
+      report_error($sformatf("channel %0d: mac_last is %0b with %0d words of the packet left",
+                             packet_channel, last, packet_words_left));
+    if (last || packet_words_left == 0) begin
+      in_packet = 0;
+      packet_done(at_cycle);
+    end
+  endfunction
+
+  // inputs change on the falling edge and outputs are read there, so nothing races the rising edge
+  always @(negedge clk) begin : mac_monitor
+    logic valid_now;
+    logic [63:0] data_now;
+    logic last_now;
+    valid_now = mac_valid;
+    data_now = mac_data;
+    last_now = mac_last;
+
+    if (cycle > watchdog_cycles) begin
+      $display("watchdog: %0d cycles passed, test not finished", watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (rst_n)
+      core_reset_cycles = 0;
+    else
+      core_reset_cycles++;
+
+    if (core_settled && rst_n) begin
+      if ($isunknown(valid_now))
+        report_error("mac_valid is unknown");
+      else if (valid_now && ($isunknown(data_now) || $isunknown(last_now)))
+        report_error("mac_data or mac_last is unknown in a valid beat");
+    end
+    if (monitor_armed && core_reset_cycles > 10 && valid_now !== 1'b0)
+      report_error("mac_valid is not low during the core reset");
+
+    if (beat_waiting && rst_n && (valid_now !== 1'b1 || data_now !== waiting_data || last_now !== waiting_last))
+      report_error("a beat changed or was withdrawn before mac_ready took it");
+
+    // nothing is judged before the first reset has acted, since gate-level runs start from random state
+    mac_ready = monitor_armed ? draw_ready() : 1'b0;
+    if (valid_now === 1'b1 && mac_ready)
+      take_beat(data_now, last_now, cycle + 1);
+    beat_waiting = monitor_armed && valid_now === 1'b1 && !mac_ready && rst_n;
+    waiting_data = data_now;
+    waiting_last = last_now;
+  end
+
+  function automatic bit output_complete();
+    if (in_packet)
+      return 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (expect_next[channel] < expect_count[channel])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit frame_complete(input int frame);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (frame_expected_channels[frame][channel] && frame_done_cycle[frame][channel] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_for_output(input int limit);
+    int unsigned start;
+    start = cycle;
+    while (!output_complete() && cycle - start < limit)
+      @(negedge clk);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (expect_next[channel] < expect_count[channel])
+        report_error($sformatf("channel %0d: %0d of %0d expected words arrived", channel, expect_next[channel],
+                               expect_count[channel]));
+  endtask
+
+  task automatic wait_for_frame(input int frame, input int limit);
+    int unsigned start;
+    start = cycle;
+    while (!frame_complete(frame) && cycle - start < limit)
+      @(negedge clk);
+    if (!frame_complete(frame))
+      report_error($sformatf("frame %0d did not finish within %0d cycles", frame_number[frame], limit));
+  endtask
+
+  // a core reset loses every frame strobed before it, so their remaining words are dropped from the expectation
+  function automatic void forget_lost_frames(input int strobed);
+    int position;
+    int frame;
+    in_packet = 0;
+    beat_waiting = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      while (expect_next[channel] < expect_count[channel]) begin
+        position = expect_next[channel];
+        if (expect_header[channel][position]) begin
+          frame = frame_index(expect_word[channel][position][31:16]);
+          if (frame < 0 || frame >= strobed)
+            break;
+        end
+        expect_next[channel]++;
+      end
+    end
+  endfunction
+
+  // chip feed
+  int frames_strobed = 0;
+
+  task automatic put_chip(input int frame, input logic [31:0] record);
+    chip_valid = 1'b1;
+    chip_channel = record[26:24];
+    chip_q = record[15:8];
+    chip_i = record[7:0];
+    last_chip_cycle[frame][record[26:24]] = cycle + 1;
+  endtask
+
+  task automatic drive_frame_now(input int frame, input int idle_percent, input bit strobe_with_chip);
+    int index;
+    bit first;
+    bit copy_pending;
+    logic [31:0] record;
+    logic [31:0] copy;
+    if (frame >= frame_count) begin
+      report_error($sformatf("the case has no frame %0d", frame));
+      return;
+    end
+    index = frame_first[frame] + 1;
+    first = 1;
+    copy_pending = 0;
+
+    @(negedge clk);
+    frame_strobe = 1'b1;
+    frames_strobed = frame + 1;
+    while (first || index < frame_end[frame] || copy_pending) begin
+      chip_random = xorshift(chip_random);
+      if (first && !strobe_with_chip) begin
+        chip_valid = 1'b0;
+      end else if (!first && idle_percent > 0 && (chip_random % 100) < idle_percent) begin
+        chip_valid = 1'b0;
+      end else if (copy_pending) begin
+        put_chip(frame, copy);
+        copy_pending = 0;
+      end else if (index < frame_end[frame]) begin
+        record = chip_record[index];
+        index++;
+        put_chip(frame, record);
+        if (mirror_from >= 0 && int'(record[26:24]) == mirror_from) begin
+          copy = record;
+          copy[26:24] = 3'(mirror_to);
+          copy_pending = 1;
+        end
+      end else begin
+        chip_valid = 1'b0;
+      end
+      first = 0;
+      @(negedge clk);
+      frame_strobe = 1'b0;
+    end
+    chip_valid = 1'b0;
+  endtask
+
+  // one process drives every frame, so the simulator builds the driver once
+  bit chip_request = 0;
+  int chip_request_frame;
+  int chip_request_idle;
+  bit chip_request_strobe_with_chip;
+
+  initial begin : chip_server
+    forever begin
+      wait (chip_request);
+      drive_frame_now(chip_request_frame, chip_request_idle, chip_request_strobe_with_chip);
+      chip_request = 0;
+    end
+  end
+
+  task automatic drive_frame(input int frame, input int idle_percent, input bit strobe_with_chip);
+    chip_request_frame = frame;
+    chip_request_idle = idle_percent;
+    chip_request_strobe_with_chip = strobe_with_chip;
+    chip_request = 1;
+    wait (!chip_request);
+  endtask
+
+  task automatic drive_stray_chips(input int channel, input int count);
+    repeat (count) begin
+      chip_random = xorshift(chip_random);
+      chip_valid = 1'b1;
+      chip_channel = 3'(channel);
+      chip_i = chip_random[7:0];
+      chip_q = chip_random[15:8];
+      @(negedge clk);
+    end
+    chip_valid = 1'b0;
+  endtask
+
+  task automatic drive_strobe;
+    @(negedge clk);
+    frame_strobe = 1'b1;
+    @(negedge clk);
+    frame_strobe = 1'b0;
+  endtask
+
+  // AHB-Lite master, pipelined, one list of transfers at a time
+  bit          transfer_select [TRANSFERS];
+  logic [1:0]  transfer_type [TRANSFERS];
+  logic        transfer_write [TRANSFERS];
+  logic [15:0] transfer_address [TRANSFERS];
+  logic [2:0]  transfer_size [TRANSFERS];
+  logic [31:0] transfer_wdata [TRANSFERS];
+  logic [31:0] transfer_rdata [TRANSFERS];
+  logic        transfer_error [TRANSFERS];
+  int          transfer_waits [TRANSFERS];
+  int unsigned transfer_end [TRANSFERS];
+  bit          ahb_abandoned = 0;
+
+  function automatic void set_transfer(input int index, input logic write, input logic [15:0] address,
+                                       input logic [31:0] data, input logic [2:0] size, input logic [1:0] kind,
+                                       input bit select);
+    transfer_select[index] = select;
+    transfer_type[index] = kind;
+    transfer_write[index] = write;
+    transfer_address[index] = address;
+    transfer_size[index] = size;
+    transfer_wdata[index] = data;
+  endfunction
+
+  task automatic drive_address(input int index);
+    if (index < 0) begin
+      hsel = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+      hsize = WORD;
+    end else begin
+      hsel = transfer_select[index];
+      htrans = transfer_type[index];
+      hwrite = transfer_write[index];
+      haddr = transfer_address[index];
+      hsize = transfer_size[index];
+    end
+    hburst = 3'd0;
+  endtask
+
+  task automatic ahb_run_now(input int count);
+    int address_index;
+    int data_index;
+    int next;
+    int completed;
+    logic ready_before;
+    logic ready_now;
+    logic error_now;
+    logic [31:0] rdata_now;
+    bit error_cycle;
+
+    for (int index = 0; index < count; index++) begin
+      transfer_error[index] = 1'b0;
+      transfer_rdata[index] = 32'd0;
+      transfer_waits[index] = 0;
+    end
+    ahb_abandoned = 0;
+    completed = 0;
+    data_index = -1;
+    error_cycle = 0;
+
+    @(negedge hclk);
+    drive_address(0);
+    address_index = 0;
+    next = 1;
+    ready_before = hreadyout;
+
+    while (completed < count) begin
+      @(negedge hclk);
+      if (hresetn !== 1'b1) begin
+        drive_address(-1);
+        ahb_abandoned = 1;
+        return;
+      end
+      ready_now = hreadyout;
+      error_now = hresp;
+      rdata_now = hrdata;
+
+      // the rising edge just passed took the address phase on the bus
+      if (ready_before === 1'b1) begin
+        data_index = address_index;
+        error_cycle = 0;
+        if (data_index >= 0 && transfer_write[data_index])
+          hwdata = transfer_wdata[data_index];
+        if (next < count) begin
+          drive_address(next);
+          address_index = next;
+          next++;
+        end else begin
+          drive_address(-1);
+          address_index = -1;
+        end
+      end
+
+      if ($isunknown(ready_now) || $isunknown(error_now))
+        report_error("hreadyout or hresp is unknown");
+      if (data_index >= 0) begin
+        if (ready_now === 1'b1) begin
+          transfer_rdata[data_index] = rdata_now;
+          transfer_error[data_index] = error_now;
+          transfer_end[data_index] = hcycle + 1;
+          if (error_now === 1'b1 && !error_cycle)
+            report_error($sformatf("ERROR response to 0x%04h lasted one cycle", transfer_address[data_index]));
+          if (error_now !== 1'b1 && error_cycle)
+            report_error($sformatf("ERROR cycle for 0x%04h ended as OKAY", transfer_address[data_index]));
+          if (error_now === 1'b0 && transfer_write[data_index] == 1'b0 && transfer_type[data_index] == NONSEQ
+              && transfer_select[data_index] && $isunknown(rdata_now))
+            report_error($sformatf("read of 0x%04h returned unknown bits", transfer_address[data_index]));
+          completed++;
+          data_index = -1;
+        end else begin
+          if (error_cycle)
+            report_error($sformatf("ERROR response to 0x%04h lasted over two cycles", transfer_address[data_index]));
+          error_cycle = error_now === 1'b1;
+          transfer_waits[data_index]++;
+        end
+      end else if (error_now === 1'b1) begin
+        report_error("hresp high with no transfer in its data phase");
+      end
+      ready_before = ready_now;
+    end
+  endtask
+
+  // one process runs the bus and callers post an operation to it, so the simulator builds the master once
+  localparam int OPERATION_LIST = 0;
+  localparam int OPERATION_ACCESS = 1;
+  localparam int OPERATION_WRITE = 2;
+  localparam int OPERATION_READ = 3;
+  localparam int OPERATION_CHECK = 4;
+  localparam int OPERATION_ERROR = 5;
+
+  bit ahb_request = 0;
+  int operation_kind;
+  int operation_count;
+  logic operation_write;
+  logic [15:0] operation_address;
+  logic [31:0] operation_data;
+  logic [31:0] operation_mask;
+  logic [2:0] operation_size;
+  string operation_name;
+  logic [31:0] operation_rdata;
+  logic operation_error;
+
+  task automatic run_operation;
+    if (operation_kind == OPERATION_LIST) begin
+      ahb_run_now(operation_count);
+      return;
+    end
+    set_transfer(0, operation_write, operation_address, operation_data, operation_size, NONSEQ, 1);
+    ahb_run_now(1);
+    operation_rdata = transfer_rdata[0];
+    operation_error = transfer_error[0];
+    if (ahb_abandoned || operation_kind == OPERATION_ACCESS)
+      return;
+    if (operation_kind == OPERATION_ERROR) begin
+      if (operation_error !== 1'b1)
+        report_error($sformatf("%s at 0x%04h (size %0d, %s) got OKAY, expected ERROR", operation_name,
+                               operation_address, operation_size, operation_write ? "write" : "read"));
+      return;
+    end
+    if (operation_error !== 1'b0)
+      report_error($sformatf("%s of 0x%04h got ERROR", operation_write ? "write" : "read", operation_address));
+    else if (operation_kind == OPERATION_CHECK && (operation_rdata & operation_mask) !== (operation_data & operation_mask))
+      report_error($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h under mask 0x%08h", operation_name,
+                             operation_address, operation_rdata, operation_data, operation_mask));
+  endtask
+
+  initial begin : ahb_server
+    forever begin
+      wait (ahb_request);
+      run_operation();
+      ahb_request = 0;
+    end
+  end
+
+  task automatic post_operation(input int kind, input logic write, input logic [15:0] address, input logic [31:0] data,
+                                input logic [31:0] mask, input logic [2:0] size, input string name);
+    operation_kind = kind;
+    operation_write = write;
+    operation_address = address;
+    operation_data = data;
+    operation_mask = mask;
+    operation_size = size;
+    operation_name = name;
+    ahb_request = 1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_run(input int count);
+    operation_count = count;
+    post_operation(OPERATION_LIST, 1'b0, 16'd0, 32'd0, 32'd0, WORD, "");
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] rdata, output logic error);
+    post_operation(OPERATION_ACCESS, write, address, data, 32'd0, size, "");
+    rdata = operation_rdata;
+    error = operation_error;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    post_operation(OPERATION_WRITE, 1'b1, address, data, 32'd0, WORD, "");
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    post_operation(OPERATION_READ, 1'b0, address, 32'd0, 32'd0, WORD, "");
+    data = operation_rdata;
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input string name);
+    post_operation(OPERATION_CHECK, 1'b0, address, expected, mask, WORD, name);
+  endtask
+
+  task automatic check_error_access(input logic write, input logic [15:0] address, input logic [2:0] size,
+                                    input string what);
+    post_operation(OPERATION_ERROR, write, address, 32'hFFFF_FFFF, 32'd0, size, what);
+  endtask
+
+  // register set-up from the case
+  task automatic write_config(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    value = data;
+    if (mirror_from >= 0 && address == CHANNEL_ENABLE_ADDRESS && data[mirror_from])
+      value[mirror_to] = 1'b1;
+    write_register(address, value);
+    if (mirror_from >= 0 && address == channel_address(mirror_from, FRAME_CONFIG))
+      write_register(channel_address(mirror_to, FRAME_CONFIG), data);
+  endtask
+
+  // load_number: -1 keeps the case's FRAME_LOAD, -2 leaves it out, else replaces its number
+  task automatic apply_config(input int load_number);
+    logic [15:0] address;
+    logic [31:0] data;
+    for (int index = 1; index <= config_count; index++) begin
+      address = config_record[index][47:32];
+      data = config_record[index][31:0];
+      if (address == FRAME_LOAD_ADDRESS && load_number == -2)
+        continue;
+      if (address == FRAME_LOAD_ADDRESS && load_number >= 0)
+        data = 32'(load_number);
+      write_config(address, data);
+    end
+  endtask
+
+  // a write reaches the partitions some cycles after its data phase, so the next strobe waits 40 cycles
+  task automatic apply_frame_config(input int frame);
+    bit written;
+    written = 0;
+    for (int index = 1; index <= frame_config_count; index++)
+      if (int'(frame_config_record[index][63:48]) == frame) begin
+        write_config(frame_config_record[index][47:32], frame_config_record[index][31:0]);
+        written = 1;
+      end
+    if (written)
+      wait_cycles(40);
+  endtask
+
+  function automatic logic [31:0] config_value(input logic [15:0] address);
+    for (int index = 1; index <= config_count; index++)
+      if (config_record[index][47:32] == address)
+        return config_record[index][31:0];
+    return 32'd0;
+  endfunction
+
+  // resets
+  int unsigned fabric_release_hcycle = 0;
+
+  task automatic assert_core_reset;
+    @(posedge clk);
+    #(0.31 * period_ns);
+    rst_n = 1'b0;
+    core_settled = 0;
+  endtask
+
+  task automatic release_core_reset;
+    @(posedge clk);
+    #(0.43 * period_ns);
+    rst_n = 1'b1;
+    forget_lost_frames(frames_strobed);
+  endtask
+
+  task automatic settle_core;
+    wait_cycles(12);
+    core_settled = 1;
+  endtask
+
+  task automatic assert_fabric_reset;
+    @(posedge hclk);
+    #0.71;
+    hresetn = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset;
+    @(posedge hclk);
+    #0.93;
+    hresetn = 1'b1;
+    fabric_release_hcycle = hcycle;
+  endtask
+
+  task automatic start_resets;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (20) @(posedge clk);
+    #(0.43 * period_ns);
+    rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+    #0.93;
+    hresetn = 1'b1;
+    fabric_release_hcycle = hcycle;
+    settle_core();
+    monitor_armed = 1;
+    repeat (40) @(negedge hclk);
+  endtask
+
+  // common end of a run
+  task automatic finish_run;
+    wait_cycles(300);
+    $display("%0d packets and %0d words checked", packets_seen, words_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // frame results read back at the end of a run
+  task automatic check_channel_counts(input int channel, input int frames_done, input int last_frame,
+                                      input logic [31:0] ring_drops, input logic [31:0] frame_drops);
+    check_register(channel_address(channel, FRAMES_DONE), 32'(frames_done), ALL_BITS, $sformatf("channel %0d FRAMES_DONE", channel));
+    if (last_frame >= 0)
+      check_register(channel_address(channel, LAST_FRAME), 32'(last_frame), 32'h0000_FFFF, $sformatf("channel %0d LAST_FRAME", channel));
+    check_register(channel_address(channel, DROPS_RING), ring_drops, ALL_BITS, $sformatf("channel %0d DROPS_RING", channel));
+    check_register(channel_address(channel, DROPS_FRAME), frame_drops, ALL_BITS, $sformatf("channel %0d DROPS_FRAME", channel));
+  endtask
+
+  task automatic read_lanes(output int lanes);
+    logic [31:0] value;
+    read_register(CAPABILITY_ADDRESS, value);
+    lanes = int'(value[7:0]);
+    if (lanes < 12 || lanes > 20)
+      report_error($sformatf("CAPABILITY gives %0d lanes, outside 12 to 20", lanes));
+    if (value[11:8] != 4'd8)
+      report_error($sformatf("CAPABILITY gives %0d channels", value[11:8]));
+    // keeps the run's schedule computable after the error above
+    if (lanes == 0)
+      lanes = 16;
+  endtask
+
+  // workload: eight channels in step at the largest frame
+  task automatic test_workload;
+    int lanes;
+    int symbols;
+    int passes;
+    logic [31:0] value;
+    watchdog_cycles = 120000;
+    latency_limited = 1;
+    read_lanes(lanes);
+    symbols = frame_symbols(config_value(channel_address(0, FRAME_CONFIG)));
+    passes = (symbols + lanes - 1) / lanes;
+    apply_config(-1);
+    wait_cycles(40);
+
+    drive_frame(0, 0, 0);
+    // frame 1 reaches slot 0 with its ninth interval, 8,192 cycles after its strobe at this compressed chip
+    // rate, and frame 0 holds that slot until its last pass ends, so the strobe waits for that despread
+    wait_cycles(passes * 128 - 8192 + 1000);
+    apply_frame_config(1);
+    drive_frame(1, 0, 0);
+    wait_for_output(40000);
+
+    for (int frame = 0; frame < 2; frame++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (frame_done_cycle[frame][channel] == 0)
+          report_error($sformatf("channel %0d never finished frame %0d", channel, frame_number[frame]));
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(channel_address(channel, DESPREAD_CYCLE), value);
+      if (value < 32'(passes * 128) || value > 32'(passes * 128 + 512))
+        report_error($sformatf("channel %0d DESPREAD_CYCLE is %0d, expected %0d plus at most 512 stalls", channel,
+                               value, passes * 128));
+      if (channel == 0)
+        $display("FIGURE despread_cycles %0d", value);
+      check_register(channel_address(channel, CHANNEL_CAPABILITY), 32'(lanes), 32'h0000_00FF,
+                     $sformatf("channel %0d CAPABILITY", channel));
+      check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+    end
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE frame_latency_cycles %0d", latency_worst);
+  endtask
+
+  // modulations: every modulation, settings changed while the previous frame's chips still arrive
+  task automatic test_modulations;
+    watchdog_cycles = 40000;
+    apply_config(-1);
+    wait_cycles(40);
+    fork
+      drive_frame(0, 0, 1);
+      begin
+        wait_cycles(500);
+        apply_frame_config(1);
+      end
+    join
+    drive_frame(1, 0, 1);
+    wait_for_output(30000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+  endtask
+
+  // c2k13: passes cross mini-slot boundaries, and channel 4 starts its second frame at slot 4
+  task automatic test_c2k13;
+    watchdog_cycles = 40000;
+    apply_config(-1);
+    wait_cycles(40);
+    drive_frame(0, 0, 0);
+    apply_frame_config(1);
+    drive_frame(1, 0, 0);
+    wait_for_output(30000);
+    check_channel_counts(3, 1, int'(frame_number[0]), 32'd0, 32'd0);
+    check_channel_counts(4, 2, int'(frame_number[1]), 32'd0, 32'd0);
+  endtask
+
+  // same_config: channel 5 gets a copy of channel 2's chips and settings, so only the channel number tells
+  // their packets apart
+  task automatic test_same_config;
+    watchdog_cycles = 40000;
+    mirror_channel(2, 5);
+    apply_config(-1);
+    wait_cycles(40);
+    drive_frame(0, 0, 0);
+    apply_frame_config(1);
+    drive_frame(1, 0, 0);
+    wait_for_output(30000);
+    for (int channel = 2; channel <= 5; channel++)
+      if (channel != 4)
+        check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+  endtask
+
+  // after a long stall every channel with words left has a whole packet at the arbiter, so the next grants
+  // must visit those channels once each, in order from the channel after the last one granted. A header
+  // already waiting on mac_* when the stall ends was granted before it and goes first.
+  task automatic check_round_robin(input int stall_cycles);
+    bit waiting [CHANNELS];
+    int held_words [CHANNELS];
+    int order [CHANNELS + 1];
+    int grants;
+    int first_header;
+    int previous;
+    ready_percent = 0;
+    wait_cycles(stall_cycles);
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      held_words[channel] = 0;
+    grants = 0;
+    if (in_packet) begin
+      previous = int'(packet_channel);
+      held_words[previous] = packet_words_left;
+    end else if (mac_valid === 1'b1) begin
+      previous = int'(mac_data[34:32]);
+      held_words[previous] = 1 + int'(mac_data[6:2]);
+      order[0] = previous;
+      grants = 1;
+    end else begin
+      previous = headers_seen > 0 ? int'(granted_channel[(headers_seen - 1) % 4096]) : CHANNELS - 1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      waiting[channel] = expect_next[channel] + held_words[channel] < expect_count[channel];
+    for (int step = 1; step <= CHANNELS; step++)
+      if (waiting[(previous + step) % CHANNELS]) begin
+        order[grants] = (previous + step) % CHANNELS;
+        grants++;
+      end
+
+    first_header = headers_seen;
+    ready_percent = 100;
+    while (headers_seen < first_header + grants)
+      @(negedge clk);
+    for (int grant = 0; grant < grants; grant++)
+      if (int'(granted_channel[(first_header + grant) % 4096]) != order[grant])
+        report_error($sformatf("grant %0d after the stall went to channel %0d, expected channel %0d", grant,
+                               granted_channel[(first_header + grant) % 4096], order[grant]));
+    $display("round robin checked over %0d grants after a stall", grants);
+  endtask
+
+  // backpressure: seeded random mac_ready and gaps in the chip stream
+  task automatic test_backpressure;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    ready_random = xorshift(32'h2545_F491 ^ 32'(seed));
+    chip_random = xorshift(32'h9E37_79B9 + 32'(seed));
+    watchdog_cycles = 80000;
+    apply_config(-1);
+    wait_cycles(40);
+
+    ready_percent = 60;
+    ready_longest = 4;
+    drive_frame(0, 25, 0);
+    apply_frame_config(1);
+    ready_percent = 30;
+    ready_longest = 60;
+    drive_frame(1, 25, 0);
+    check_round_robin(3000);
+    ready_percent = 30;
+    ready_longest = 60;
+    wait_cycles(2000);
+    ready_percent = 80;
+    ready_longest = 3;
+    wait_for_output(60000);
+    ready_percent = 100;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (expect_count[channel] > 0)
+        check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+  endtask
+
+  // ready_low: frame 0 stalls behind a blocked link, frame 1 needs a slot that frame 0 still holds
+  task automatic test_ready_low;
+    logic [31:0] value;
+    int channel;
+    int lanes;
+    int passes;
+    watchdog_cycles = 90000;
+    channel = 2;
+    ready_percent = 0;
+    read_lanes(lanes);
+    passes = (frame_symbols(config_value(channel_address(channel, FRAME_CONFIG))) + lanes - 1) / lanes;
+    apply_config(-1);
+    wait_cycles(40);
+    drive_frame(0, 0, 0);
+
+    wait_cycles(3000);
+    read_register(channel_address(channel, STATUS), value);
+    if (value[1] !== 1'b1 || value[5] !== 1'b1)
+      report_error($sformatf("STATUS 0x%08h with the link blocked: frame 0 should be in despread and the output busy", value));
+
+    // frame 1 needs slot 0 at its ninth interval, 1,024 cycles after its strobe, and with the link open frame 0
+    // would have freed it 500 cycles before that
+    while (cycle < last_chip_cycle[0][channel] + passes * 128 + 500 - 1024)
+      @(negedge clk);
+    apply_frame_config(1);
+    drive_frame(1, 0, 0);
+    wait_cycles(50);
+    check_register(channel_address(channel, DROPS_RING), 32'h0000_0001, ALL_BITS, "DROPS_RING after frame 1");
+    if (expect_next[channel] != 0)
+      report_error("words left while mac_ready was low");
+
+    ready_percent = 100;
+    wait_for_frame(0, 25000);
+    apply_frame_config(2);
+    drive_frame(2, 0, 0);
+    wait_for_output(10000);
+    check_channel_counts(channel, 2, int'(frame_number[2]), 32'h0000_0001, 32'd0);
+  endtask
+
+  // core_reset: rst_n alone, once while a frame's chips arrive and once while a frame is decoded
+  task automatic check_counter_invalid(input string when);
+    logic [31:0] value;
+    read_register(FRAME_STATUS_ADDRESS, value);
+    if (value[16] !== 1'b0)
+      report_error($sformatf("FRAME_STATUS 0x%08h %s: the frame counter should be invalid", value, when));
+  endtask
+
+  task automatic check_core_registers_reset;
+    check_counter_invalid("after rst_n");
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'd0, 32'h0000_00FF, "CHANNEL_ENABLE after rst_n");
+    check_register(FRAME_LOAD_ADDRESS, 32'd0, 32'h8000_FFFF, "FRAME_LOAD after rst_n");
+    for (int channel = 0; channel < 2; channel++) begin
+      check_register(channel_address(channel, FRAME_CONFIG), 32'd0, FRAME_CONFIG_MASK, "FRAME_CONFIG after rst_n");
+      check_register(channel_address(channel, STATUS), 32'h0000_0040, 32'h0000_007F, "STATUS after rst_n");
+      check_register(channel_address(channel, FRAMES_DONE), 32'd0, ALL_BITS, "FRAMES_DONE after rst_n");
+    end
+  endtask
+
+  task automatic core_reset_and_reload(input int ignored_frame, input int reloaded_frame);
+    check_core_registers_reset();
+    apply_config(-2);
+    wait_cycles(40);
+    drive_frame(ignored_frame, 0, 0);
+    wait_cycles(20);
+    check_counter_invalid("after a strobe with no load");
+    check_register(channel_address(0, STATUS), 32'h0000_0040, 32'h0000_0041, "STATUS after a strobe with no load");
+
+    write_register(FRAME_LOAD_ADDRESS, 32'(frame_number[reloaded_frame]));
+    wait_cycles(40);
+    check_register(FRAME_LOAD_ADDRESS, 32'h8000_0000 | 32'(frame_number[reloaded_frame]), 32'h8000_FFFF,
+                   "FRAME_LOAD while the load waits");
+  endtask
+
+  task automatic test_core_reset;
+    logic [31:0] value;
+    logic error;
+    int words_before;
+    watchdog_cycles = 60000;
+    apply_config(-1);
+    wait_cycles(40);
+
+    // before: rst_n while frame 1's chips arrive and frame 0 is still decoded
+    drive_frame(0, 0, 0);
+    fork
+      drive_frame(1, 0, 0);
+      begin
+        wait_cycles(600);
+        fork
+          begin
+            ahb_access(1'b0, IDENTITY_ADDRESS, 32'd0, WORD, value, error);
+            if (error === 1'b0 && value !== IDENTITY_VALUE)
+              report_error($sformatf("IDENTITY read across rst_n returned 0x%08h with OKAY", value));
+          end
+          begin
+            wait_cycles(3);
+            assert_core_reset();
+          end
+        join
+        repeat (12) @(negedge hclk);
+        ahb_access(1'b0, IDENTITY_ADDRESS, 32'd0, WORD, value, error);
+        if (error !== 1'b1)
+          report_error("read during rst_n got OKAY");
+        ahb_access(1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_00FF, WORD, value, error);
+        if (error !== 1'b1)
+          report_error("write during rst_n got OKAY");
+        wait_cycles(40);
+        release_core_reset();
+        settle_core();
+      end
+    join
+    wait_cycles(20);
+    core_reset_and_reload(2, 3);
+    drive_frame(3, 0, 0);
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_0000 | 32'(frame_number[3]), 32'h0001_FFFF, "FRAME_STATUS after the reload");
+    check_register(FRAME_LOAD_ADDRESS, 32'd0, 32'h8000_0000, "FRAME_LOAD after the reload strobe");
+
+    // after: rst_n while frame 4 is in despread and some of its packets have left
+    drive_frame(4, 0, 0);
+    wait_for_frame(3, 20000);
+    words_before = expect_next[0];
+    wait_cycles(1500);
+    if (expect_next[0] == words_before)
+      report_error("no words of frame 4 arrived before the second reset");
+    assert_core_reset();
+    wait_cycles(40);
+    release_core_reset();
+    settle_core();
+    wait_cycles(20);
+    core_reset_and_reload(5, 6);
+    drive_frame(6, 0, 0);
+    wait_for_output(20000);
+    for (int channel = 0; channel < 2; channel++)
+      check_channel_counts(channel, 1, int'(frame_number[6]), 32'd0, 32'd0);
+  endtask
+
+  // fabric_reset: hresetn alone with a read or a write in flight, while two channels carry traffic
+  logic [31:0] scratch_value [2];
+
+  task automatic fabric_reset_trial(input bit write, input int delay, input int trial);
+    logic [15:0] target;
+    logic [15:0] other;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic error;
+    bit completed;
+    int which;
+    string kind;
+    kind = write ? "write" : "read";
+    which = trial % 2;
+    target = channel_address(6 + which, FRAME_CONFIG);
+    other = channel_address(7 - which, FRAME_CONFIG);
+    old_value = scratch_value[which];
+    data_random = xorshift(data_random);
+    new_value = data_random & FRAME_CONFIG_MASK;
+
+    fork
+      begin
+        if (write)
+          ahb_access(1'b1, target, new_value, WORD, value, error);
+        else
+          ahb_access(1'b0, target, 32'd0, WORD, value, error);
+        completed = !ahb_abandoned;
+      end
+      begin
+        repeat (delay) @(posedge hclk);
+        assert_fabric_reset();
+      end
+    join
+    if (completed)
+      $display("hresetn trial %0d: the %0s finished before the reset", trial, kind);
+    else
+      $display("hresetn trial %0d: the %0s was abandoned", trial, kind);
+    repeat (3) @(posedge hclk);
+    release_fabric_reset();
+
+    // the first access after the reset must not be answered by the abandoned one. It starts past the reset
+    // synchronizer but inside the 32-cycle hold-off, because the first cycle itself is the first_cycle test's.
+    repeat (6) @(posedge hclk);
+    ahb_access(1'b0, other, 32'd0, WORD, value, error);
+    if (error !== 1'b0 || (value & FRAME_CONFIG_MASK) !== scratch_value[1 - which])
+      report_error($sformatf("trial %0d: first read after hresetn gave 0x%08h (error %0b), expected 0x%08h", trial,
+                             value, error, scratch_value[1 - which]));
+    if (hcycle - fabric_release_hcycle < 32)
+      report_error($sformatf("trial %0d: access finished %0d hclk cycles after hresetn", trial,
+                             hcycle - fabric_release_hcycle));
+
+    read_register(target, value);
+    value = value & FRAME_CONFIG_MASK;
+    if (write && completed && value !== new_value)
+      report_error($sformatf("trial %0d: completed write of 0x%08h reads back 0x%08h", trial, new_value, value));
+    else if (value !== old_value && !(write && value === new_value))
+      report_error($sformatf("trial %0d: register holds 0x%08h, neither 0x%08h nor the written 0x%08h", trial, value,
+                             old_value, new_value));
+
+    data_random = xorshift(data_random);
+    scratch_value[which] = data_random & FRAME_CONFIG_MASK;
+    write_register(target, scratch_value[which]);
+  endtask
+
+  task automatic test_fabric_reset;
+    watchdog_cycles = 60000;
+    if (frame_config_count != 0)
+      report_error("fabric_reset expects no register writes between frames");
+    apply_config(-1);
+    scratch_value[0] = 32'h0012_3021;
+    scratch_value[1] = 32'h00A5_5153;
+    write_register(channel_address(6, FRAME_CONFIG), scratch_value[0]);
+    write_register(channel_address(7, FRAME_CONFIG), scratch_value[1]);
+    wait_cycles(20);
+
+    fork
+      begin
+        drive_frame(0, 0, 0);
+        drive_frame(1, 0, 0);
+        wait_for_output(40000);
+      end
+      for (int trial = 0; trial < 16; trial++) begin
+        wait_cycles(1200);
+        fabric_reset_trial(1'(trial % 2), 1 + trial / 2, trial);
+      end
+    join
+
+    repeat (200) @(negedge hclk);
+    check_register(channel_address(6, FRAME_CONFIG), scratch_value[0], FRAME_CONFIG_MASK, "channel 6 FRAME_CONFIG at the end");
+    check_register(channel_address(7, FRAME_CONFIG), scratch_value[1], FRAME_CONFIG_MASK, "channel 7 FRAME_CONFIG at the end");
+    check_register(CHANNEL_ENABLE_ADDRESS, config_value(CHANNEL_ENABLE_ADDRESS), 32'h0000_00FF, "CHANNEL_ENABLE at the end");
+    for (int channel = 4; channel < 6; channel++) begin
+      check_register(channel_address(channel, FRAME_CONFIG), config_value(channel_address(channel, FRAME_CONFIG)),
+                     FRAME_CONFIG_MASK, "FRAME_CONFIG at the end");
+      check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+    end
+  endtask
+
+  // first_cycle: an access in the first cycle after each reset ends
+  task automatic test_first_cycle;
+    logic [31:0] value;
+    logic error;
+    logic [15:0] target;
+    watchdog_cycles = 40000;
+    write_register(channel_address(6, FRAME_CONFIG), 32'h0031_2045);
+    write_register(channel_address(7, FRAME_CONFIG), 32'h0042_1032);
+
+    // hresetn, then a read
+    assert_fabric_reset();
+    repeat (4) @(posedge hclk);
+    release_fabric_reset();
+    ahb_access(1'b0, channel_address(6, FRAME_CONFIG), 32'd0, WORD, value, error);
+    if (error !== 1'b0 || (value & FRAME_CONFIG_MASK) !== 32'h0031_2045)
+      report_error($sformatf("first read after hresetn gave 0x%08h (error %0b)", value, error));
+    if (transfer_end[0] - fabric_release_hcycle < 32 || transfer_waits[0] == 0)
+      report_error($sformatf("first read after hresetn finished %0d cycles after it, with %0d wait cycles",
+                             transfer_end[0] - fabric_release_hcycle, transfer_waits[0]));
+
+    // hresetn, then a write
+    assert_fabric_reset();
+    repeat (4) @(posedge hclk);
+    release_fabric_reset();
+    ahb_access(1'b1, channel_address(7, FRAME_CONFIG), 32'h0017_5024, WORD, value, error);
+    if (error !== 1'b0)
+      report_error("first write after hresetn got ERROR");
+    if (transfer_end[0] - fabric_release_hcycle < 32 || transfer_waits[0] == 0)
+      report_error($sformatf("first write after hresetn finished %0d cycles after it, with %0d wait cycles",
+                             transfer_end[0] - fabric_release_hcycle, transfer_waits[0]));
+    check_register(channel_address(7, FRAME_CONFIG), 32'h0017_5024, FRAME_CONFIG_MASK, "write after hresetn");
+    check_register(channel_address(6, FRAME_CONFIG), 32'h0031_2045, FRAME_CONFIG_MASK, "untouched register after hresetn");
+
+    // rst_n, then a write whose effect must match its response
+    target = channel_address(3, FRAME_CONFIG);
+    assert_core_reset();
+    wait_cycles(30);
+    fork
+      release_core_reset();
+      begin
+        @(posedge rst_n);
+        ahb_access(1'b1, target, 32'h0055_3082, WORD, value, error);
+      end
+    join
+    settle_core();
+    $display("write in the first cycle after rst_n: %0s", error ? "ERROR" : "OKAY");
+    wait_cycles(40);
+    check_register(target, error ? 32'd0 : 32'h0055_3082, FRAME_CONFIG_MASK, "write in the first cycle after rst_n");
+
+    // rst_n, then a read
+    assert_core_reset();
+    wait_cycles(30);
+    fork
+      release_core_reset();
+      begin
+        @(posedge rst_n);
+        ahb_access(1'b0, IDENTITY_ADDRESS, 32'd0, WORD, value, error);
+      end
+    join
+    settle_core();
+    $display("read in the first cycle after rst_n: %0s", error ? "ERROR" : "OKAY");
+    if (error === 1'b0 && value !== IDENTITY_VALUE)
+      report_error($sformatf("IDENTITY read in the first cycle after rst_n gave 0x%08h", value));
+
+    // rst_n, then a strobe and chips in the first core cycle: the counter is invalid, so nothing starts
+    assert_core_reset();
+    wait_cycles(30);
+    fork
+      release_core_reset();
+      begin
+        @(posedge rst_n);
+        drive_frame(0, 0, 1);
+      end
+    join
+    settle_core();
+    check_counter_invalid("after a strobe in the first cycle");
+    apply_config(int'(frame_number[1]));
+    wait_cycles(40);
+    drive_frame(1, 0, 0);
+    apply_frame_config(2);
+    drive_frame(2, 0, 0);
+    wait_for_output(20000);
+    check_channel_counts(0, 2, int'(frame_number[2]), 32'd0, 32'd0);
+    check_channel_counts(1, 2, int'(frame_number[2]), 32'd0, 32'd0);
+  endtask
+
+  // unused_codes: C = 3 leaves codes 126 and 127 idle, and settings change while frame 0 is in despread
+  task automatic test_unused_codes;
+    logic [31:0] value;
+    watchdog_cycles = 50000;
+    apply_config(-1);
+    wait_cycles(40);
+    drive_frame(0, 0, 0);
+    wait_cycles(100);
+    read_register(channel_address(1, STATUS), value);
+    if (value[1] !== 1'b1)
+      report_error($sformatf("channel 1 STATUS 0x%08h: frame 0 should be in despread", value));
+    apply_frame_config(1);
+    read_register(channel_address(1, STATUS), value);
+    if (value[1] !== 1'b1)
+      report_error($sformatf("channel 1 STATUS 0x%08h: frame 0 should still be in despread", value));
+    drive_frame(1, 0, 0);
+    wait_for_output(40000);
+
+    if (minislots_seen[0][1] != 42)
+      report_error($sformatf("channel 1 sent %0d mini-slots of frame 0, expected 42", minislots_seen[0][1]));
+    if (minislots_seen[0][6] != 25)
+      report_error($sformatf("channel 6 sent %0d mini-slots of frame 0, expected 25", minislots_seen[0][6]));
+    if (minislots_seen[1][1] != 25)
+      report_error($sformatf("channel 1 sent %0d mini-slots of frame 1, expected 25", minislots_seen[1][1]));
+    check_channel_counts(1, 2, int'(frame_number[1]), 32'd0, 32'd0);
+    check_channel_counts(6, 2, int'(frame_number[1]), 32'd0, 32'd0);
+  endtask
+
+  // registers: address map, responses and the frame counter
+  task automatic test_registers;
+    int lanes;
+    watchdog_cycles = 40000;
+
+    check_register(IDENTITY_ADDRESS, IDENTITY_VALUE, ALL_BITS, "IDENTITY");
+    read_lanes(lanes);
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'd0, 32'h0000_00FF, "CHANNEL_ENABLE at reset");
+    check_register(FRAME_LOAD_ADDRESS, 32'd0, 32'h8000_FFFF, "FRAME_LOAD at reset");
+    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_FFFF, "FRAME_STATUS at reset");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_register(channel_address(channel, FRAME_CONFIG), 32'd0, FRAME_CONFIG_MASK, "FRAME_CONFIG at reset");
+      check_register(channel_address(channel, STATUS), 32'h0000_0040, 32'h0000_007F, "STATUS at reset");
+      for (int index = DROPS_RING; index <= LAST_FRAME; index++)
+        check_register(channel_address(channel, index), 32'd0, index == LAST_FRAME ? 32'h0000_FFFF : ALL_BITS,
+                       $sformatf("channel %0d register %0d at reset", channel, index));
+      check_register(channel_address(channel, CHANNEL_CAPABILITY), 32'(lanes), 32'h0000_00FF, "channel CAPABILITY");
+      check_register(channel_address(channel, 8), 32'd0, ALL_BITS, "unused channel index 8");
+      check_register(channel_address(channel, 63), 32'd0, ALL_BITS, "unused channel index 63");
+    end
+
+    // read and write, pipelined back to back
+    for (int channel = 0; channel < CHANNELS; channel++)
+      set_transfer(channel, 1'b1, channel_address(channel, FRAME_CONFIG), (32'h0013_1025 * (channel + 1)) & FRAME_CONFIG_MASK,
+                   WORD, NONSEQ, 1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      set_transfer(CHANNELS + channel, 1'b0, channel_address(channel, FRAME_CONFIG), 32'd0, WORD, NONSEQ, 1);
+    ahb_run(2 * CHANNELS);
+    for (int index = 0; index < 2 * CHANNELS; index++)
+      if (transfer_error[index] !== 1'b0 || transfer_waits[index] > 64)
+        report_error($sformatf("pipelined transfer %0d: error %0b after %0d waits", index, transfer_error[index],
+                               transfer_waits[index]));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if ((transfer_rdata[CHANNELS + channel] & FRAME_CONFIG_MASK) !== ((32'h0013_1025 * (channel + 1)) & FRAME_CONFIG_MASK))
+        report_error($sformatf("pipelined read of channel %0d FRAME_CONFIG gave 0x%08h", channel,
+                               transfer_rdata[CHANNELS + channel]));
+
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'hFFFF_FF5A);
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_005A, 32'h0000_00FF, "CHANNEL_ENABLE");
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
+
+    // read-only and unused registers ignore writes
+    write_register(IDENTITY_ADDRESS, 32'd0);
+    write_register(CAPABILITY_ADDRESS, 32'd0);
+    write_register(FRAME_STATUS_ADDRESS, 32'hFFFF_FFFF);
+    for (int index = STATUS; index <= CHANNEL_CAPABILITY; index++)
+      write_register(channel_address(3, index), 32'hFFFF_FFFF);
+    write_register(channel_address(3, 8), 32'hFFFF_FFFF);
+    write_register(channel_address(3, 40), 32'hFFFF_FFFF);
+    check_register(IDENTITY_ADDRESS, IDENTITY_VALUE, ALL_BITS, "IDENTITY after a write");
+    check_register(CAPABILITY_ADDRESS, 32'h0000_0800 | 32'(lanes), 32'h0000_0FFF, "CAPABILITY after a write");
+    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_FFFF, "FRAME_STATUS after a write");
+    check_register(channel_address(3, STATUS), 32'h0000_0040, 32'h0000_007F, "STATUS after a write");
+    for (int index = DROPS_RING; index <= LAST_FRAME; index++)
+      check_register(channel_address(3, index), 32'd0, ALL_BITS, "read-only register after a write");
+    check_register(channel_address(3, CHANNEL_CAPABILITY), 32'(lanes), ALL_BITS, "channel CAPABILITY after a write");
+    check_register(channel_address(3, 8), 32'd0, ALL_BITS, "unused index 8 after a write");
+    check_register(channel_address(3, 40), 32'd0, ALL_BITS, "unused index 40 after a write");
+
+    // ERROR responses, and no effect from an errored write
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
+    check_error_access(1'b1, CHANNEL_ENABLE_ADDRESS, BYTE, "byte write");
+    check_error_access(1'b1, CHANNEL_ENABLE_ADDRESS, HALFWORD, "halfword write");
+    check_error_access(1'b1, CHANNEL_ENABLE_ADDRESS, DOUBLEWORD, "doubleword write");
+    check_error_access(1'b0, IDENTITY_ADDRESS, BYTE, "byte read");
+    check_error_access(1'b0, IDENTITY_ADDRESS, HALFWORD, "halfword read");
+    check_error_access(1'b1, 16'h000A, WORD, "unaligned write");
+    check_error_access(1'b0, 16'h0001, WORD, "unaligned read");
+    check_error_access(1'b1, channel_address(2, FRAME_CONFIG) + 16'd2, WORD, "unaligned write");
+    check_error_access(1'b0, 16'h0014, WORD, "unmapped read");
+    check_error_access(1'b1, 16'h0014, WORD, "unmapped write");
+    check_error_access(1'b0, 16'h0800, WORD, "unmapped read");
+    check_error_access(1'b0, 16'h0FFC, WORD, "unmapped read");
+    check_error_access(1'b1, 16'h1800, WORD, "unmapped write");
+    check_error_access(1'b0, 16'h1800, WORD, "unmapped read");
+    check_error_access(1'b0, 16'h8000, WORD, "unmapped read");
+    check_error_access(1'b1, 16'hFFFC, WORD, "unmapped write");
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'd0, 32'h0000_00FF, "CHANNEL_ENABLE after errored writes");
+    check_register(channel_address(2, FRAME_CONFIG), (32'h0013_1025 * 3) & FRAME_CONFIG_MASK, FRAME_CONFIG_MASK,
+                   "FRAME_CONFIG after an errored write");
+
+    // an errored transfer with a good one behind it in the pipeline
+    set_transfer(0, 1'b0, 16'h0020, 32'd0, WORD, NONSEQ, 1);
+    set_transfer(1, 1'b0, IDENTITY_ADDRESS, 32'd0, WORD, NONSEQ, 1);
+    set_transfer(2, 1'b1, 16'h0030, 32'h0000_00FF, WORD, NONSEQ, 1);
+    set_transfer(3, 1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_0081, WORD, NONSEQ, 1);
+    ahb_run(4);
+    if (transfer_error[0] !== 1'b1 || transfer_error[2] !== 1'b1)
+      report_error("unmapped transfers in a pipeline got OKAY");
+    if (transfer_error[1] !== 1'b0 || transfer_rdata[1] !== IDENTITY_VALUE)
+      report_error($sformatf("IDENTITY behind an ERROR gave 0x%08h (error %0b)", transfer_rdata[1], transfer_error[1]));
+    if (transfer_error[3] !== 1'b0)
+      report_error("write behind an ERROR got ERROR");
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0081, 32'h0000_00FF, "CHANNEL_ENABLE written behind an ERROR");
+
+    // IDLE, BUSY and unselected transfers get a zero-wait OKAY and do nothing
+    set_transfer(0, 1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_00FF, WORD, IDLE, 1);
+    set_transfer(1, 1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_00FF, WORD, BUSY, 1);
+    set_transfer(2, 1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_00FF, WORD, NONSEQ, 0);
+    set_transfer(3, 1'b1, CHANNEL_ENABLE_ADDRESS, 32'h0000_00FF, BYTE, IDLE, 1);
+    ahb_run(4);
+    for (int index = 0; index < 4; index++)
+      if (transfer_error[index] !== 1'b0 || transfer_waits[index] != 0)
+        report_error($sformatf("IDLE, BUSY or unselected transfer %0d: error %0b after %0d waits", index,
+                               transfer_error[index], transfer_waits[index]));
+    check_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0081, 32'h0000_00FF, "CHANNEL_ENABLE after IDLE and BUSY");
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
+
+    // frame counter: a second write replaces the load, the strobe takes it, later strobes count
+    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS before any load");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS after a strobe with no load");
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_1234);
+    check_register(FRAME_LOAD_ADDRESS, 32'h8000_1234, 32'h8000_FFFF, "FRAME_LOAD armed");
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_FFFE);
+    check_register(FRAME_LOAD_ADDRESS, 32'h8000_FFFE, 32'h8000_FFFF, "FRAME_LOAD rewritten");
+    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS while a load waits");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(FRAME_LOAD_ADDRESS, 32'h0000_FFFE, 32'h8000_FFFF, "FRAME_LOAD after the strobe");
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_FFFE, 32'h0001_FFFF, "FRAME_STATUS after the load");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_FFFF, 32'h0001_FFFF, "FRAME_STATUS one strobe later");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_0000, 32'h0001_FFFF, "FRAME_STATUS across the wrap");
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_0100);
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_0000, 32'h0001_FFFF, "FRAME_STATUS while a new load waits");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(FRAME_STATUS_ADDRESS, 32'h0001_0100, 32'h0001_FFFF, "FRAME_STATUS after a second load");
+
+    // an enabled channel with FRAME_CONFIG at zero has C = 0, so every strobe drops a frame for its settings
+    write_register(channel_address(4, FRAME_CONFIG), 32'd0);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0010);
+    wait_cycles(40);
+    drive_strobe();
+    wait_cycles(20);
+    drive_strobe();
+    wait_cycles(20);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
+    check_register(channel_address(4, DROPS_FRAME), 32'h0002_0000, ALL_BITS, "settings drops of an enabled channel");
+    check_register(channel_address(5, DROPS_FRAME), 32'd0, ALL_BITS, "settings drops of a disabled channel");
+
+    // with settings in range and no chips, the second strobe finds the first frame short
+    write_register(channel_address(6, FRAME_CONFIG), 32'h000C_0040);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0040);
+    wait_cycles(40);
+    drive_strobe();
+    wait_cycles(20);
+    drive_strobe();
+    wait_cycles(20);
+    check_register(channel_address(6, DROPS_FRAME), 32'h0000_0001, ALL_BITS, "short-frame drop of a frame with no chips");
+    check_register(channel_address(6, STATUS), 32'h0000_0001, 32'h0000_0041, "STATUS while a frame is written");
+  endtask
+
+  // drops: every drop counter, stray chips, and recovery after a queue drop
+  task automatic test_drops;
+    logic [31:0] value;
+    watchdog_cycles = 50000;
+    apply_config(-1);
+    wait_cycles(40);
+
+    // chips before the first strobe after reset are ignored
+    drive_stray_chips(0, 40);
+    drive_frame(0, 0, 0);
+    // chips after a frame's last chip are ignored until the next strobe
+    drive_stray_chips(0, 30);
+    apply_frame_config(1);
+    drive_frame(1, 0, 0);
+    wait_for_frame(1, 20000);
+    for (int channel = 1; channel < CHANNELS; channel++)
+      if (channel != 4 && channel != 5)
+        check_register(channel_address(channel, DROPS_FRAME), 32'h0001_0000, ALL_BITS,
+                       $sformatf("channel %0d settings drop", channel));
+    check_register(channel_address(4, DROPS_FRAME), 32'h0000_0001, ALL_BITS, "channel 4 short-frame drop");
+    check_register(channel_address(5, DROPS_FRAME), 32'd0, ALL_BITS, "channel 5, never enabled");
+
+    // the link blocks: frame 2 stalls in despread, frames 3 to 6 wait, frame 7 finds the queue full
+    ready_percent = 0;
+    for (int frame = 2; frame <= 6; frame++) begin
+      apply_frame_config(frame);
+      drive_frame(frame, 0, 0);
+    end
+    wait_cycles(200);
+    read_register(channel_address(0, STATUS), value);
+    if (value[4:2] !== 3'd4 || value[1] !== 1'b1)
+      report_error($sformatf("channel 0 STATUS 0x%08h: expected a frame in despread and four waiting", value));
+    apply_frame_config(7);
+    drive_frame(7, 0, 0);
+    wait_cycles(50);
+    check_register(channel_address(0, DROPS_RING), 32'h0001_0000, ALL_BITS, "channel 0 queue drop");
+
+    ready_percent = 100;
+    wait_for_frame(6, 20000);
+    apply_frame_config(8);
+    drive_frame(8, 0, 0);
+    wait_for_output(20000);
+    check_channel_counts(0, 8, int'(frame_number[8]), 32'h0001_0000, 32'd0);
+    check_channel_counts(4, 1, int'(frame_number[1]), 32'd0, 32'h0000_0001);
+    check_channel_counts(5, 0, -1, 32'd0, 32'd0);
+  endtask
+
+  // run
+  string test_name;
+
+  initial begin : run
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s", test_name);
+    for (int frame = 0; frame < FRAMES; frame++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        last_chip_cycle[frame][channel] = 0;
+        frame_done_cycle[frame][channel] = 0;
+        minislots_seen[frame][channel] = 0;
+      end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expect_count[channel] = 0;
+      expect_next[channel] = 0;
+    end
+
+    if (test_name != "registers")
+      load_case(test_name);
+    start_resets();
+
+    if (errors == 0) begin
+      case (test_name)
+        "workload":     test_workload();
+        "modulations":  test_modulations();
+        "c2k13":        test_c2k13();
+        "same_config":  test_same_config();
+        "backpressure": test_backpressure();
+        "ready_low":    test_ready_low();
+        "core_reset":   test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "first_cycle":  test_first_cycle();
+        "unused_codes": test_unused_codes();
+        "registers":    test_registers();
+        "drops":        test_drops();
+        default:        report_error({"unknown test ", test_name});
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+#!/bin/sh
+# run from the repository root
+set -e
+
+for scenario in tests/cases/*.json; do
+  name=$(basename "$scenario" .json)
+  python3 model/gen_case.py "$scenario" "tests/cases/$name"
+done
