@@ -165,7 +165,8 @@ divided by four.
    0x1C    CAPABILITY      7      7:0    RO     LANES
    ======  ==============  =====  =====  =====  ===================================
 
-Other indices read zero and ignore writes.
+Every field resets to 0 except STATUS bit 6, which is 1 from reset until the
+first ``frame_start``. Other indices read zero and ignore writes.
 
 Contention
 ----------
