@@ -62,6 +62,7 @@ module scdma_top (
   wire        bridge_ack;
   wire        core_ready;
   wire [31:0] bridge_rdata;
+  wire        fabric_hreadyout;
 
   scdma_bridge_fabric u_bridge_fabric (
     .hclk           (hclk),
@@ -73,7 +74,7 @@ module scdma_top (
     .hsize          (hsize),
     .hwdata         (hwdata),
     .hready         (hready),
-    .hreadyout      (hreadyout),
+    .hreadyout      (fabric_hreadyout),
     .hrdata         (hrdata),
     .hresp          (hresp),
     .bridge_request (bridge_request),
@@ -85,6 +86,10 @@ module scdma_top (
     .core_ready     (core_ready),
     .bridge_rdata   (bridge_rdata)
   );
+
+  // the bus expects hreadyout high throughout a reset, which reaches the bridge's
+  // flops only through the synchronizer
+  assign hreadyout = fabric_hreadyout | ~hresetn;
 
   wire [7:0]  channel_enable;
   wire        load_write;
