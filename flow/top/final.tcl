@@ -1,0 +1,31 @@
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/reports.tcl
+
+flow_read_design
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+flow_set_rc
+
+# fill, then the database is saved ahead of extraction, which drops the router's patches
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supply_pins
+flow_stage_checks placement routed route_violations power_grid
+write_db $::env(FLOW_OUT)/6_final.odb
+write_def $::env(FLOW_OUT)/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(FLOW_OUT)/6_final.v
+
+# extracted parasitics and the timing they give
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/6_final.spef
+read_spef $::env(FLOW_OUT)/6_final.spef
+top_report final.rpt [slack_lines]
+report_checks -path_delay max -corner ss -group_path_count 10 > $::env(FLOW_REPORTS)/final_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 > $::env(FLOW_REPORTS)/final_hold.rpt
+report_clock_skew -include_internal_latency -digits 1 > $::env(FLOW_REPORTS)/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/final_limits.rpt
+report_design_area > $::env(FLOW_REPORTS)/final_area.rpt
