@@ -114,9 +114,11 @@ module scdma_tb;
   end
 
   // 2.5 ns with an odd offset, so the two clocks drift through every phase
+  localparam real HCLK_HALF_NS = 1.25;
+
   initial begin : fabric_clock
     #0.37;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -160,6 +162,7 @@ module scdma_tb;
   int config_count = 0;
   int frame_config_count = 0;
   int frame_count = 0;
+  int frames_strobed = 0;
   int frame_first [FRAMES];
   int frame_end [FRAMES];
   logic [15:0] frame_number [FRAMES];
@@ -317,7 +320,13 @@ module scdma_tb;
   int packets_seen = 0;
   int words_seen = 0;
   int headers_seen = 0;
-  logic [2:0] granted_channel [4096];
+
+  // packets granted while the link was blocked can still wait in the stages between the arbiter and the pins
+  // (the latency budget gives them about 20 cycles), so the first grants after the link opens are not judged
+  localparam int ORDER_UNJUDGED = 10;
+  int last_granted = CHANNELS - 1;
+  bit order_checked = 0;
+  int order_grants = 0;
 
   int unsigned last_chip_cycle [FRAMES][CHANNELS];
   int unsigned frame_done_cycle [FRAMES][CHANNELS];
@@ -395,10 +404,38 @@ module scdma_tb;
     end
   endfunction
 
+  // a channel owes the word at this position once the frame that it belongs to has been strobed
+  function automatic bit owes_word(input int channel, input int position);
+    int header;
+    if (position >= expect_count[channel])
+      return 0;
+    header = position;
+    while (header > 0 && !expect_header[channel][header])
+      header--;
+    return frame_index(expect_word[channel][header][31:16]) < frames_strobed;
+  endfunction
+
+  // the channel after the last grant that still owes words, which must take the next grant while every such
+  // channel has a whole packet at the arbiter
+  function automatic int next_owing(input int previous);
+    for (int step = 1; step <= CHANNELS; step++)
+      if (owes_word((previous + step) % CHANNELS, expect_next[(previous + step) % CHANNELS]))
+        return (previous + step) % CHANNELS;
+    return -1;
+  endfunction
+
   function automatic void take_beat(input logic [63:0] beat, input logic last, input int unsigned at_cycle);
+    int expected;
     if (!in_packet) begin
+      if (order_checked) begin
+        expected = next_owing(last_granted);
+        if (order_grants >= ORDER_UNJUDGED && int'(beat[34:32]) != expected)
+          report_error($sformatf("grant %0d of the round-robin check went to channel %0d after channel %0d, expected channel %0d",
+                                 order_grants, beat[34:32], last_granted, expected));
+        order_grants++;
+      end
+      last_granted = int'(beat[34:32]);
       packet_channel = beat[34:32];
-      granted_channel[headers_seen % 4096] = beat[34:32];
       headers_seen++;
       packet_header = beat[31:0];
       packet_words_left = int'(beat[6:2]);
@@ -475,6 +512,19 @@ module scdma_tb;
     waiting_last = last_now;
   end
 
+  // hreadyout stays high while hresetn is low, from the first falling hclk edge of the pulse on
+  bit fabric_monitor_armed = 0;
+  bit ready_low_reported = 0;
+
+  always @(negedge hclk) begin : reset_ready_monitor
+    if (hresetn === 1'b1)
+      ready_low_reported = 0;
+    else if (fabric_monitor_armed && hreadyout !== 1'b1 && !ready_low_reported) begin
+      report_error($sformatf("hreadyout is %b while hresetn is low", hreadyout));
+      ready_low_reported = 1;
+    end
+  end
+
   function automatic bit output_complete();
     if (in_packet)
       return 0;
@@ -535,8 +585,6 @@ module scdma_tb;
   endfunction
 
   // chip feed
-  int frames_strobed = 0;
-
   task automatic put_chip(input int frame, input logic [31:0] record);
     chip_valid = 1'b1;
     chip_channel = record[26:24];
@@ -612,7 +660,11 @@ module scdma_tb;
     wait (!chip_request);
   endtask
 
-  task automatic drive_stray_chips(input int channel, input int count);
+  // random chips from the next rising clk edge on, with a strobe beside the first one if asked
+  task automatic drive_stray_chips(input int channel, input int count, input bit strobe_first = 1'b0);
+    if (clk !== 1'b0)
+      @(negedge clk);
+    frame_strobe = strobe_first;
     repeat (count) begin
       chip_random = xorshift(chip_random);
       chip_valid = 1'b1;
@@ -620,6 +672,7 @@ module scdma_tb;
       chip_i = chip_random[7:0];
       chip_q = chip_random[15:8];
       @(negedge clk);
+      frame_strobe = 1'b0;
     end
     chip_valid = 1'b0;
   endtask
@@ -642,6 +695,8 @@ module scdma_tb;
   logic        transfer_error [TRANSFERS];
   int          transfer_waits [TRANSFERS];
   int unsigned transfer_end [TRANSFERS];
+  realtime     transfer_start_time [TRANSFERS];
+  realtime     transfer_end_time [TRANSFERS];
   bit          ahb_abandoned = 0;
 
   function automatic void set_transfer(input int index, input logic write, input logic [15:0] address,
@@ -692,7 +747,9 @@ module scdma_tb;
     data_index = -1;
     error_cycle = 0;
 
-    @(negedge hclk);
+    // the first address phase is the next rising edge of hclk
+    if (hclk !== 1'b0)
+      @(negedge hclk);
     drive_address(0);
     address_index = 0;
     next = 1;
@@ -713,6 +770,8 @@ module scdma_tb;
       if (ready_before === 1'b1) begin
         data_index = address_index;
         error_cycle = 0;
+        if (data_index >= 0)
+          transfer_start_time[data_index] = $realtime - HCLK_HALF_NS;
         if (data_index >= 0 && transfer_write[data_index])
           hwdata = transfer_wdata[data_index];
         if (next < count) begin
@@ -731,7 +790,8 @@ module scdma_tb;
         if (ready_now === 1'b1) begin
           transfer_rdata[data_index] = rdata_now;
           transfer_error[data_index] = error_now;
-          transfer_end[data_index] = hcycle + 1;
+          transfer_end[data_index] = hcycle;
+          transfer_end_time[data_index] = $realtime - HCLK_HALF_NS;
           if (error_now === 1'b1 && !error_cycle)
             report_error($sformatf("ERROR response to 0x%04h lasted one cycle", transfer_address[data_index]));
           if (error_now !== 1'b1 && error_cycle)
@@ -898,6 +958,8 @@ module scdma_tb;
 
   // resets
   int unsigned fabric_release_hcycle = 0;
+  realtime core_release_time = 0;
+  realtime fabric_release_time = 0;
 
   task automatic assert_core_reset;
     @(posedge clk);
@@ -910,7 +972,16 @@ module scdma_tb;
     @(posedge clk);
     #(0.43 * period_ns);
     rst_n = 1'b1;
+    core_release_time = $realtime;
+    last_granted = CHANNELS - 1;
     forget_lost_frames(frames_strobed);
+  endtask
+
+  // rst_n low across exactly this many rising edges of clk
+  task automatic pulse_core_reset(input int cycles);
+    assert_core_reset();
+    repeat (cycles - 1) @(posedge clk);
+    release_core_reset();
   endtask
 
   task automatic settle_core;
@@ -929,6 +1000,14 @@ module scdma_tb;
     #0.93;
     hresetn = 1'b1;
     fabric_release_hcycle = hcycle;
+    fabric_release_time = $realtime;
+  endtask
+
+  // hresetn low across exactly this many rising edges of hclk
+  task automatic pulse_fabric_reset(input int edges);
+    assert_fabric_reset();
+    repeat (edges - 1) @(posedge hclk);
+    release_fabric_reset();
   endtask
 
   task automatic start_resets;
@@ -937,12 +1016,16 @@ module scdma_tb;
     repeat (20) @(posedge clk);
     #(0.43 * period_ns);
     rst_n = 1'b1;
+    core_release_time = $realtime;
     repeat (4) @(posedge hclk);
+    if (hreadyout !== 1'b1)
+      report_error($sformatf("hreadyout is %b during the first hresetn", hreadyout));
     #0.93;
     hresetn = 1'b1;
     fabric_release_hcycle = hcycle;
     settle_core();
     monitor_armed = 1;
+    fabric_monitor_armed = 1;
     repeat (40) @(negedge hclk);
   endtask
 
@@ -980,6 +1063,45 @@ module scdma_tb;
     // keeps the run's schedule computable after the error above
     if (lanes == 0)
       lanes = 16;
+  endtask
+
+  task automatic wait_for_channel_frame(input int frame, input int channel, input int limit);
+    int unsigned start;
+    start = cycle;
+    while (frame_done_cycle[frame][channel] == 0 && cycle - start < limit)
+      @(negedge clk);
+    if (frame_done_cycle[frame][channel] == 0)
+      report_error($sformatf("channel %0d did not finish frame %0d within %0d cycles", channel, frame_number[frame],
+                             limit));
+  endtask
+
+  // a despread of whole passes, stretched by at most one stall for each chip word written while it runs
+  task automatic check_despread(input int channel, input int lanes, input logic [31:0] frame_config,
+                                input int words_written);
+    logic [31:0] value;
+    int passes;
+    passes = (frame_symbols(frame_config) + lanes - 1) / lanes;
+    read_register(channel_address(channel, DESPREAD_CYCLE), value);
+    if (value < 32'(passes * 128) || value > 32'(passes * 128 + words_written))
+      report_error($sformatf("channel %0d DESPREAD_CYCLE is %0d, expected %0d plus at most %0d stalls", channel,
+                             value, passes * 128, words_written));
+    else
+      $display("channel %0d despread took %0d cycles, %0d of them stalls", channel, value, value - passes * 128);
+  endtask
+
+  // leaves the caller at a falling clk edge whose next rising edge is at least this many cycles after the time
+  task automatic wait_clk_after(input realtime from, input int cycles);
+    @(negedge clk);
+    while ($realtime + period_ns / 2.0 < from + cycles * period_ns)
+      @(negedge clk);
+  endtask
+
+  // the strobe is taken at the first rising clk edge at least this many cycles after the last data phase
+  task automatic strobe_after_write(input int cycles);
+    wait_clk_after(transfer_end_time[0], cycles);
+    frame_strobe = 1'b1;
+    @(negedge clk);
+    frame_strobe = 1'b0;
   endtask
 
   // workload: eight channels in step at the largest frame
@@ -1042,16 +1164,27 @@ module scdma_tb;
       check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
   endtask
 
-  // c2k13: passes cross mini-slot boundaries, and channel 4 starts its second frame at slot 4
+  // c2k13: passes cross mini-slot boundaries, and channel 4 starts its second frame at slot 4. Channels 4 and then
+  // 3 receive frames at one chip a cycle while their first frame is in despread, so a frame's last word is often
+  // forced into a macro that a stream is reading.
   task automatic test_c2k13;
-    watchdog_cycles = 40000;
+    int lanes;
+    watchdog_cycles = 45000;
+    read_lanes(lanes);
     apply_config(-1);
     wait_cycles(40);
-    drive_frame(0, 0, 0);
-    apply_frame_config(1);
-    drive_frame(1, 0, 0);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame > 0)
+        apply_frame_config(frame);
+      drive_frame(frame, 0, 0);
+    end
+
+    wait_for_channel_frame(0, 4, 20000);
+    check_despread(4, lanes, config_value(channel_address(4, FRAME_CONFIG)), 13 * 32);
+    wait_for_channel_frame(0, 3, 30000);
+    check_despread(3, lanes, config_value(channel_address(3, FRAME_CONFIG)), 5 * 32);
     wait_for_output(30000);
-    check_channel_counts(3, 1, int'(frame_number[0]), 32'd0, 32'd0);
+    check_channel_counts(3, frame_count - 1, int'(frame_number[frame_count - 1]), 32'd0, 32'd0);
     check_channel_counts(4, 2, int'(frame_number[1]), 32'd0, 32'd0);
   endtask
 
@@ -1071,86 +1204,61 @@ module scdma_tb;
         check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
   endtask
 
-  // after a long stall every channel with words left has a whole packet at the arbiter, so the next grants
-  // must visit those channels once each, in order from the channel after the last one granted. A header
-  // already waiting on mac_* when the stall ends was granted before it and goes first.
-  task automatic check_round_robin(input int stall_cycles);
-    bit waiting [CHANNELS];
-    int held_words [CHANNELS];
-    int order [CHANNELS + 1];
-    int grants;
-    int first_header;
-    int previous;
-    ready_percent = 0;
-    wait_cycles(stall_cycles);
-
-    for (int channel = 0; channel < CHANNELS; channel++)
-      held_words[channel] = 0;
-    grants = 0;
-    if (in_packet) begin
-      previous = int'(packet_channel);
-      held_words[previous] = packet_words_left;
-    end else if (mac_valid === 1'b1) begin
-      previous = int'(mac_data[34:32]);
-      held_words[previous] = 1 + int'(mac_data[6:2]);
-      order[0] = previous;
-      grants = 1;
-    end else begin
-      previous = headers_seen > 0 ? int'(granted_channel[(headers_seen - 1) % 4096]) : CHANNELS - 1;
-    end
-    for (int channel = 0; channel < CHANNELS; channel++)
-      waiting[channel] = expect_next[channel] + held_words[channel] < expect_count[channel];
-    for (int step = 1; step <= CHANNELS; step++)
-      if (waiting[(previous + step) % CHANNELS]) begin
-        order[grants] = (previous + step) % CHANNELS;
-        grants++;
-      end
-
-    first_header = headers_seen;
-    ready_percent = 100;
-    while (headers_seen < first_header + grants)
-      @(negedge clk);
-    for (int grant = 0; grant < grants; grant++)
-      if (int'(granted_channel[(first_header + grant) % 4096]) != order[grant])
-        report_error($sformatf("grant %0d after the stall went to channel %0d, expected channel %0d", grant,
-                               granted_channel[(first_header + grant) % 4096], order[grant]));
-    $display("round robin checked over %0d grants after a stall", grants);
-  endtask
-
-  // backpressure: seeded random mac_ready and gaps in the chip stream
+  // backpressure: seeded random mac_ready and gaps in the chip stream, then a long run of grants in order
   task automatic test_backpressure;
     int seed;
+    int packets;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     ready_random = xorshift(32'h2545_F491 ^ 32'(seed));
     chip_random = xorshift(32'h9E37_79B9 + 32'(seed));
-    watchdog_cycles = 80000;
+    watchdog_cycles = 60000;
     apply_config(-1);
     wait_cycles(40);
 
+    // frame 0: the link stays blocked until every channel has packets waiting, then opens at random
+    ready_percent = 0;
+    drive_frame(0, 25, 0);
+    wait_cycles(3000);
     ready_percent = 60;
     ready_longest = 4;
-    drive_frame(0, 25, 0);
-    apply_frame_config(1);
-    ready_percent = 30;
-    ready_longest = 60;
-    drive_frame(1, 25, 0);
-    check_round_robin(3000);
+    wait_cycles(1500);
     ready_percent = 30;
     ready_longest = 60;
     wait_cycles(2000);
     ready_percent = 80;
     ready_longest = 3;
-    wait_for_output(60000);
-    ready_percent = 100;
+    wait_for_frame(0, 30000);
+
+    // frame 1 gives all eight channels one-word packets, which they make several times faster than a link at
+    // 12% can take them. Every channel that owes words then has a packet at the arbiter at every grant.
+    apply_frame_config(1);
+    ready_percent = 0;
+    drive_frame(1, 0, 0);
+    wait_cycles(800);
+    packets = 0;
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (expect_count[channel] > 0)
-        check_channel_counts(channel, 2, int'(frame_number[1]), 32'd0, 32'd0);
+      for (int position = expect_next[channel]; position < expect_count[channel]; position++)
+        packets += int'(expect_header[channel][position]);
+    order_grants = 0;
+    order_checked = 1;
+    ready_percent = 12;
+    ready_longest = 3;
+    wait_for_output(30000);
+    order_checked = 0;
+    ready_percent = 100;
+    if (order_grants != packets)
+      report_error($sformatf("round-robin check saw %0d grants, expected %0d", order_grants, packets));
+    $display("round robin checked over %0d of the %0d grants of frame 1", order_grants - ORDER_UNJUDGED, order_grants);
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_channel_counts(channel, frame_expected_channels[0][channel] ? 2 : 1, int'(frame_number[1]), 32'd0, 32'd0);
   endtask
 
   // ready_low: frame 0 stalls behind a blocked link, frame 1 needs a slot that frame 0 still holds
   task automatic test_ready_low;
     logic [31:0] value;
+    int span;
     int channel;
     int lanes;
     int passes;
@@ -1181,6 +1289,17 @@ module scdma_tb;
 
     ready_percent = 100;
     wait_for_frame(0, 25000);
+
+    // the despread count includes the waits behind the blocked link, so it spans nearly the whole time from the
+    // last chip to the last beat. The latency budget leaves well under 1,000 cycles for the feed and the decoder.
+    span = int'(frame_done_cycle[0][channel] - last_chip_cycle[0][channel]);
+    read_register(channel_address(channel, DESPREAD_CYCLE), value);
+    if (value > 32'(span) || value + 32'd1000 < 32'(span))
+      report_error($sformatf("DESPREAD_CYCLE is %0d after a blocked link, expected within 1,000 below the %0d cycles from the last chip to the last beat",
+                             value, span));
+    else
+      $display("despread behind the blocked link took %0d cycles, %0d cycles from the last chip to the last beat", value, span);
+
     apply_frame_config(2);
     drive_frame(2, 0, 0);
     wait_for_output(10000);
@@ -1203,7 +1322,43 @@ module scdma_tb;
       check_register(channel_address(channel, FRAME_CONFIG), 32'd0, FRAME_CONFIG_MASK, "FRAME_CONFIG after rst_n");
       check_register(channel_address(channel, STATUS), 32'h0000_0040, 32'h0000_007F, "STATUS after rst_n");
       check_register(channel_address(channel, FRAMES_DONE), 32'd0, ALL_BITS, "FRAMES_DONE after rst_n");
+      check_register(channel_address(channel, DROPS_RING), 32'd0, ALL_BITS, "DROPS_RING after rst_n");
+      check_register(channel_address(channel, DROPS_FRAME), 32'd0, ALL_BITS, "DROPS_FRAME after rst_n");
     end
+  endtask
+
+  task automatic wait_for_grant(input int channel, input int limit);
+    int unsigned start;
+    int first_header;
+    start = cycle;
+    first_header = headers_seen;
+    while (!(headers_seen > first_header && last_granted == channel) && cycle - start < limit)
+      @(negedge clk);
+    if (cycle - start >= limit)
+      report_error($sformatf("no grant to channel %0d within %0d cycles", channel, limit));
+  endtask
+
+  // a write in flight across a short rst_n is either made before the reset, which then clears it, or never made,
+  // because the core takes no request that was high across its reset
+  task automatic write_across_reset(input int delay, input logic [31:0] data, inout int okay_count);
+    logic [31:0] value;
+    logic error;
+    logic [15:0] target;
+    logic [31:0] mask;
+    target = delay % 2 == 0 ? CHANNEL_ENABLE_ADDRESS : channel_address(2 + delay % 4, FRAME_CONFIG);
+    mask = delay % 2 == 0 ? 32'h0000_00FF : FRAME_CONFIG_MASK;
+    fork
+      ahb_access(1'b1, target, data, WORD, value, error);
+      begin
+        wait_cycles(delay);
+        pulse_core_reset(16);
+      end
+    join
+    okay_count += int'(error === 1'b0);
+    settle_core();
+    // past the 12 hclk cycles after rst_n in which an access may still get ERROR
+    wait_cycles(20);
+    check_register(target, 32'd0, mask, $sformatf("register written %0d cycles before rst_n", delay));
   endtask
 
   task automatic core_reset_and_reload(input int ignored_frame, input int reloaded_frame);
@@ -1225,6 +1380,7 @@ module scdma_tb;
     logic [31:0] value;
     logic error;
     int words_before;
+    int okay_count;
     watchdog_cycles = 60000;
     apply_config(-1);
     wait_cycles(40);
@@ -1272,9 +1428,12 @@ module scdma_tb;
     wait_cycles(1500);
     if (expect_next[0] == words_before)
       report_error("no words of frame 4 arrived before the second reset");
-    assert_core_reset();
-    wait_cycles(40);
-    release_core_reset();
+
+    // the reset comes in the middle of a packet that the link holds back
+    wait_for_grant(0, 5000);
+    ready_percent = 0;
+    pulse_core_reset(16);
+    ready_percent = 100;
     settle_core();
     wait_cycles(20);
     core_reset_and_reload(5, 6);
@@ -1282,29 +1441,43 @@ module scdma_tb;
     wait_for_output(20000);
     for (int channel = 0; channel < 2; channel++)
       check_channel_counts(channel, 1, int'(frame_number[6]), 32'd0, 32'd0);
+
+    okay_count = 0;
+    for (int delay = 0; delay < 24; delay += 3)
+      write_across_reset(delay, 32'h0031_2041 + 32'(delay) * 32'h0001_0101, okay_count);
+    $display("writes across rst_n: %0d of 8 answered OKAY", okay_count);
   endtask
 
   // fabric_reset: hresetn alone with a read or a write in flight, while two channels carry traffic
   logic [31:0] scratch_value [2];
+
+  // hclk cycles from the release to the first access
+  int first_access_offset [4] = '{0, 1, 3, 6};
 
   task automatic fabric_reset_trial(input bit write, input int delay, input int trial);
     logic [15:0] target;
     logic [15:0] other;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    logic [31:0] other_value;
     logic [31:0] value;
     logic error;
     bit completed;
+    bit write_after;
     int which;
     string kind;
     kind = write ? "write" : "read";
     which = trial % 2;
+    write_after = (trial / 4) % 2 == 1;
     target = channel_address(6 + which, FRAME_CONFIG);
     other = channel_address(7 - which, FRAME_CONFIG);
     old_value = scratch_value[which];
     data_random = xorshift(data_random);
     new_value = data_random & FRAME_CONFIG_MASK;
+    data_random = xorshift(data_random);
+    other_value = data_random & FRAME_CONFIG_MASK;
 
+    // hresetn low across three rising edges, the shortest pulse allowed
     fork
       begin
         if (write)
@@ -1322,20 +1495,29 @@ module scdma_tb;
       $display("hresetn trial %0d: the %0s finished before the reset", trial, kind);
     else
       $display("hresetn trial %0d: the %0s was abandoned", trial, kind);
-    repeat (3) @(posedge hclk);
+    repeat (2) @(posedge hclk);
     release_fabric_reset();
 
-    // the first access after the reset must not be answered by the abandoned one. It starts past the reset
-    // synchronizer but inside the 32-cycle hold-off, because the first cycle itself is the first_cycle test's.
-    repeat (6) @(posedge hclk);
-    ahb_access(1'b0, other, 32'd0, WORD, value, error);
-    if (error !== 1'b0 || (value & FRAME_CONFIG_MASK) !== scratch_value[1 - which])
-      report_error($sformatf("trial %0d: first read after hresetn gave 0x%08h (error %0b), expected 0x%08h", trial,
-                             value, error, scratch_value[1 - which]));
-    if (hcycle - fabric_release_hcycle < 32)
-      report_error($sformatf("trial %0d: access finished %0d hclk cycles after hresetn", trial,
-                             hcycle - fabric_release_hcycle));
+    // the abandoned access must neither answer the first access after the reset nor take its address or data
+    repeat (first_access_offset[trial % 4]) @(posedge hclk);
+    if (write_after) begin
+      ahb_access(1'b1, other, other_value, WORD, value, error);
+      if (error !== 1'b0)
+        report_error($sformatf("trial %0d: first write after hresetn got ERROR", trial));
+      else
+        scratch_value[1 - which] = other_value;
+    end else begin
+      ahb_access(1'b0, other, 32'd0, WORD, value, error);
+      if (error !== 1'b0 || (value & FRAME_CONFIG_MASK) !== scratch_value[1 - which])
+        report_error($sformatf("trial %0d: first read after hresetn gave 0x%08h (error %0b), expected 0x%08h", trial,
+                               value, error, scratch_value[1 - which]));
+    end
+    if (transfer_end[0] - fabric_release_hcycle < 32 || transfer_waits[0] == 0)
+      report_error($sformatf("trial %0d: access %0d cycles after hresetn finished at cycle %0d after it, with %0d waits",
+                             trial, first_access_offset[trial % 4], transfer_end[0] - fabric_release_hcycle,
+                             transfer_waits[0]));
 
+    check_register(other, scratch_value[1 - which], FRAME_CONFIG_MASK, $sformatf("trial %0d: the other register", trial));
     read_register(target, value);
     value = value & FRAME_CONFIG_MASK;
     if (write && completed && value !== new_value)
@@ -1353,12 +1535,12 @@ module scdma_tb;
     watchdog_cycles = 60000;
     if (frame_config_count != 0)
       report_error("fabric_reset expects no register writes between frames");
-    apply_config(-1);
     scratch_value[0] = 32'h0012_3021;
     scratch_value[1] = 32'h00A5_5153;
     write_register(channel_address(6, FRAME_CONFIG), scratch_value[0]);
     write_register(channel_address(7, FRAME_CONFIG), scratch_value[1]);
-    wait_cycles(20);
+    apply_config(-1);
+    wait_cycles(40);
 
     fork
       begin
@@ -1384,29 +1566,68 @@ module scdma_tb;
   endtask
 
   // first_cycle: an access in the first cycle after each reset ends
+  task automatic access_after_core_reset(input bit write, input int offset, inout int okay_inside,
+                                         inout int error_inside);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    logic [15:0] target;
+    bit early;
+    string kind;
+    kind = write ? "write" : "read";
+    if (write)
+      target = channel_address(offset % CHANNELS, FRAME_CONFIG);
+    else
+      target = offset % 2 == 0 ? IDENTITY_ADDRESS : channel_address(offset % CHANNELS, STATUS);
+    data = (32'h0055_3082 + 32'(offset) * 32'h0003_0111) & FRAME_CONFIG_MASK;
+
+    pulse_core_reset(16);
+    repeat (offset) @(posedge hclk);
+    ahb_access(write, target, data, WORD, value, error);
+    early = transfer_start_time[0] - core_release_time < 24 * HCLK_HALF_NS;
+    if (early && error === 1'b0)
+      okay_inside++;
+    else if (early)
+      error_inside++;
+    else if (error !== 1'b0)
+      report_error($sformatf("%0s of 0x%04h %0.1f ns after rst_n rose got ERROR", kind, target,
+                             transfer_start_time[0] - core_release_time));
+
+    if (!write && error === 1'b0) begin
+      if (target == IDENTITY_ADDRESS && value !== IDENTITY_VALUE)
+        report_error($sformatf("IDENTITY read %0d cycles after rst_n gave 0x%08h", offset, value));
+      if (target != IDENTITY_ADDRESS && (value & 32'h0000_007F) !== 32'h0000_0040)
+        report_error($sformatf("STATUS read %0d cycles after rst_n gave 0x%08h", offset, value));
+    end
+    settle_core();
+    wait_cycles(20);
+    if (write)
+      check_register(target, error === 1'b0 ? data : 32'd0, FRAME_CONFIG_MASK,
+                     $sformatf("FRAME_CONFIG written %0d cycles after rst_n with %0s", offset, error ? "ERROR" : "OKAY"));
+  endtask
+
   task automatic test_first_cycle;
     logic [31:0] value;
     logic error;
-    logic [15:0] target;
+    int okay_inside;
+    int error_inside;
     watchdog_cycles = 40000;
     write_register(channel_address(6, FRAME_CONFIG), 32'h0031_2045);
     write_register(channel_address(7, FRAME_CONFIG), 32'h0042_1032);
 
     // hresetn, then a read
-    assert_fabric_reset();
-    repeat (4) @(posedge hclk);
-    release_fabric_reset();
+    pulse_fabric_reset(3);
     ahb_access(1'b0, channel_address(6, FRAME_CONFIG), 32'd0, WORD, value, error);
     if (error !== 1'b0 || (value & FRAME_CONFIG_MASK) !== 32'h0031_2045)
       report_error($sformatf("first read after hresetn gave 0x%08h (error %0b)", value, error));
     if (transfer_end[0] - fabric_release_hcycle < 32 || transfer_waits[0] == 0)
       report_error($sformatf("first read after hresetn finished %0d cycles after it, with %0d wait cycles",
                              transfer_end[0] - fabric_release_hcycle, transfer_waits[0]));
+    if (transfer_start_time[0] - fabric_release_time > 2 * HCLK_HALF_NS)
+      report_error("the first read after hresetn did not start in the first cycle");
 
     // hresetn, then a write
-    assert_fabric_reset();
-    repeat (4) @(posedge hclk);
-    release_fabric_reset();
+    pulse_fabric_reset(3);
     ahb_access(1'b1, channel_address(7, FRAME_CONFIG), 32'h0017_5024, WORD, value, error);
     if (error !== 1'b0)
       report_error("first write after hresetn got ERROR");
@@ -1416,40 +1637,22 @@ module scdma_tb;
     check_register(channel_address(7, FRAME_CONFIG), 32'h0017_5024, FRAME_CONFIG_MASK, "write after hresetn");
     check_register(channel_address(6, FRAME_CONFIG), 32'h0031_2045, FRAME_CONFIG_MASK, "untouched register after hresetn");
 
-    // rst_n, then a write whose effect must match its response
-    target = channel_address(3, FRAME_CONFIG);
-    assert_core_reset();
-    wait_cycles(30);
-    fork
-      release_core_reset();
-      begin
-        @(posedge rst_n);
-        ahb_access(1'b1, target, 32'h0055_3082, WORD, value, error);
-      end
-    join
-    settle_core();
-    $display("write in the first cycle after rst_n: %0s", error ? "ERROR" : "OKAY");
-    wait_cycles(40);
-    check_register(target, error ? 32'd0 : 32'h0055_3082, FRAME_CONFIG_MASK, "write in the first cycle after rst_n");
-
-    // rst_n, then a read
-    assert_core_reset();
-    wait_cycles(30);
-    fork
-      release_core_reset();
-      begin
-        @(posedge rst_n);
-        ahb_access(1'b0, IDENTITY_ADDRESS, 32'd0, WORD, value, error);
-      end
-    join
-    settle_core();
-    $display("read in the first cycle after rst_n: %0s", error ? "ERROR" : "OKAY");
-    if (error === 1'b0 && value !== IDENTITY_VALUE)
-      report_error($sformatf("IDENTITY read in the first cycle after rst_n gave 0x%08h", value));
+    // rst_n, then one access at each hclk cycle from the first on. Inside the 12 cycles after the release it may
+    // get ERROR and do nothing, or OKAY and take effect, and later it must get OKAY.
+    okay_inside = 0;
+    error_inside = 0;
+    for (int offset = 0; offset < 14; offset++)
+      access_after_core_reset(1'b1, offset, okay_inside, error_inside);
+    $display("writes inside 12 hclk cycles after rst_n: %0d OKAY, %0d ERROR", okay_inside, error_inside);
+    okay_inside = 0;
+    error_inside = 0;
+    for (int offset = 0; offset < 14; offset++)
+      access_after_core_reset(1'b0, offset, okay_inside, error_inside);
+    $display("reads inside 12 hclk cycles after rst_n: %0d OKAY, %0d ERROR", okay_inside, error_inside);
 
     // rst_n, then a strobe and chips in the first core cycle: the counter is invalid, so nothing starts
     assert_core_reset();
-    wait_cycles(30);
+    repeat (15) @(posedge clk);
     fork
       release_core_reset();
       begin
@@ -1459,6 +1662,7 @@ module scdma_tb;
     join
     settle_core();
     check_counter_invalid("after a strobe in the first cycle");
+    check_register(channel_address(0, STATUS), 32'h0000_0040, 32'h0000_0040, "STATUS after a strobe in the first cycle");
     apply_config(int'(frame_number[1]));
     wait_cycles(40);
     drive_frame(1, 0, 0);
@@ -1500,6 +1704,7 @@ module scdma_tb;
   // registers: address map, responses and the frame counter
   task automatic test_registers;
     int lanes;
+    realtime load_written;
     watchdog_cycles = 40000;
 
     check_register(IDENTITY_ADDRESS, IDENTITY_VALUE, ALL_BITS, "IDENTITY");
@@ -1605,20 +1810,24 @@ module scdma_tb;
     check_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0081, 32'h0000_00FF, "CHANNEL_ENABLE after IDLE and BUSY");
     write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
 
-    // frame counter: a second write replaces the load, the strobe takes it, later strobes count
+    // frame counter: a second write replaces the load, the strobe takes it, later strobes count. A strobe with
+    // the counter invalid sends no frame_start, so no channel has seen a frame yet.
     check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS before any load");
     drive_strobe();
     wait_cycles(20);
     check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS after a strobe with no load");
+    check_register(channel_address(2, STATUS), 32'h0000_0040, 32'h0000_0040, "STATUS after a strobe with no load");
     write_register(FRAME_LOAD_ADDRESS, 32'h0000_1234);
     check_register(FRAME_LOAD_ADDRESS, 32'h8000_1234, 32'h8000_FFFF, "FRAME_LOAD armed");
     write_register(FRAME_LOAD_ADDRESS, 32'h0000_FFFE);
-    check_register(FRAME_LOAD_ADDRESS, 32'h8000_FFFE, 32'h8000_FFFF, "FRAME_LOAD rewritten");
-    check_register(FRAME_STATUS_ADDRESS, 32'd0, 32'h0001_0000, "FRAME_STATUS while a load waits");
-    drive_strobe();
+    // the strobe is taken 40 clk cycles after the data phase, the nearest point at which it must take the load
+    strobe_after_write(40);
     wait_cycles(20);
     check_register(FRAME_LOAD_ADDRESS, 32'h0000_FFFE, 32'h8000_FFFF, "FRAME_LOAD after the strobe");
     check_register(FRAME_STATUS_ADDRESS, 32'h0001_FFFE, 32'h0001_FFFF, "FRAME_STATUS after the load");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_register(channel_address(channel, STATUS), 32'd0, 32'h0000_0040,
+                     $sformatf("channel %0d STATUS after the first frame_start, with no channel enabled", channel));
     drive_strobe();
     wait_cycles(20);
     check_register(FRAME_STATUS_ADDRESS, 32'h0001_FFFF, 32'h0001_FFFF, "FRAME_STATUS one strobe later");
@@ -1626,34 +1835,63 @@ module scdma_tb;
     wait_cycles(20);
     check_register(FRAME_STATUS_ADDRESS, 32'h0001_0000, 32'h0001_FFFF, "FRAME_STATUS across the wrap");
     write_register(FRAME_LOAD_ADDRESS, 32'h0000_0100);
+    load_written = transfer_end_time[0];
     wait_cycles(20);
     check_register(FRAME_STATUS_ADDRESS, 32'h0001_0000, 32'h0001_FFFF, "FRAME_STATUS while a new load waits");
-    drive_strobe();
+    wait_clk_after(load_written, 40);
+    frame_strobe = 1'b1;
+    @(negedge clk);
+    frame_strobe = 1'b0;
     wait_cycles(20);
     check_register(FRAME_STATUS_ADDRESS, 32'h0001_0100, 32'h0001_FFFF, "FRAME_STATUS after a second load");
 
-    // an enabled channel with FRAME_CONFIG at zero has C = 0, so every strobe drops a frame for its settings
+    // settings out of range (C = 0) on an enabled channel: frames with no chip count nothing, and the settings
+    // drop is counted at the first chip, once
     write_register(channel_address(4, FRAME_CONFIG), 32'd0);
     write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0010);
-    wait_cycles(40);
+    strobe_after_write(40);
+    wait_cycles(20);
+    drive_strobe();
+    wait_cycles(20);
+    check_register(channel_address(4, DROPS_FRAME), 32'd0, ALL_BITS, "DROPS_FRAME after a frame with no chip");
+    drive_stray_chips(4, 1);
+    wait_cycles(20);
+    check_register(channel_address(4, DROPS_FRAME), 32'h0001_0000, ALL_BITS, "DROPS_FRAME after the first chip");
+    drive_stray_chips(4, 127);
     drive_strobe();
     wait_cycles(20);
     drive_strobe();
     wait_cycles(20);
-    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
-    check_register(channel_address(4, DROPS_FRAME), 32'h0002_0000, ALL_BITS, "settings drops of an enabled channel");
-    check_register(channel_address(5, DROPS_FRAME), 32'd0, ALL_BITS, "settings drops of a disabled channel");
+    check_register(channel_address(4, DROPS_FRAME), 32'h0001_0000, ALL_BITS, "DROPS_FRAME after the frame's last chip");
 
-    // with settings in range and no chips, the second strobe finds the first frame short
+    // settings in range (K = 1, C = 4, QPSK): chips from 40 cycles after the enable's data phase on are taken,
+    // and a strobe after 100 of the 128 chips drops the frame as short
     write_register(channel_address(6, FRAME_CONFIG), 32'h000C_0040);
     write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0040);
-    wait_cycles(40);
-    drive_strobe();
+    wait_clk_after(transfer_end_time[0], 40);
+    drive_stray_chips(6, 100, 1'b1);
     wait_cycles(20);
-    drive_strobe();
-    wait_cycles(20);
-    check_register(channel_address(6, DROPS_FRAME), 32'h0000_0001, ALL_BITS, "short-frame drop of a frame with no chips");
     check_register(channel_address(6, STATUS), 32'h0000_0001, 32'h0000_0041, "STATUS while a frame is written");
+    drive_strobe();
+    wait_cycles(20);
+    check_register(channel_address(6, DROPS_FRAME), 32'h0000_0001, ALL_BITS, "DROPS_FRAME after a short frame");
+
+    // a channel disabled in mid-frame ignores the chips from 40 cycles after the write on, and the next
+    // frame_start, which still reaches it, finds the frame short
+    drive_stray_chips(6, 50);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
+    wait_clk_after(transfer_end_time[0], 40);
+    drive_stray_chips(6, 78);
+    drive_strobe();
+    wait_cycles(20);
+    check_register(channel_address(6, DROPS_FRAME), 32'h0000_0002, ALL_BITS, "DROPS_FRAME after a channel was disabled in mid-frame");
+    drive_strobe();
+    wait_cycles(20);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_register(channel_address(channel, STATUS), 32'd0, 32'h0000_0040, $sformatf("channel %0d STATUS at the end", channel));
+      check_channel_counts(channel, 0, -1, 32'd0, channel == 4 ? 32'h0001_0000 : channel == 6 ? 32'h0000_0002 : 32'd0);
+    end
   endtask
 
   // drops: every drop counter, stray chips, and recovery after a queue drop
@@ -1700,7 +1938,13 @@ module scdma_tb;
     wait_for_output(20000);
     check_channel_counts(0, 8, int'(frame_number[8]), 32'h0001_0000, 32'd0);
     check_channel_counts(4, 1, int'(frame_number[1]), 32'd0, 32'h0000_0001);
+
+    // the other channels have seen eight more frame_starts since their one settings drop, with no chips
+    for (int channel = 1; channel < CHANNELS; channel++)
+      if (channel != 4 && channel != 5)
+        check_channel_counts(channel, 0, -1, 32'd0, 32'h0001_0000);
     check_channel_counts(5, 0, -1, 32'd0, 32'd0);
+    check_register(channel_address(5, STATUS), 32'd0, 32'h0000_0040, "STATUS of channel 5, never enabled");
   endtask
 
   // run
