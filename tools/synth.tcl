@@ -1,0 +1,84 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(THREADS)
+
+# design description
+proc json_skip {text index} {
+  while {[string is space -strict [string index $text $index]]} { incr index }
+  return $index
+}
+
+proc json_parse {text index} {
+  set index [json_skip $text $index]
+  set first [string index $text $index]
+  if {$first eq "\{"} {
+    set value [dict create]
+    set index [json_skip $text [expr {$index + 1}]]
+    while {[string index $text $index] ne "\}"} {
+      lassign [json_parse $text $index] key index
+      set index [json_skip $text $index]
+      lassign [json_parse $text [expr {$index + 1}]] item index
+      dict set value $key $item
+      set index [json_skip $text $index]
+      if {[string index $text $index] eq ","} { set index [json_skip $text [expr {$index + 1}]] }
+    }
+    return [list $value [expr {$index + 1}]]
+  }
+  if {$first eq "\["} {
+    set value {}
+    set index [json_skip $text [expr {$index + 1}]]
+    while {[string index $text $index] ne "\]"} {
+      lassign [json_parse $text $index] item index
+      lappend value $item
+      set index [json_skip $text $index]
+      if {[string index $text $index] eq ","} { set index [json_skip $text [expr {$index + 1}]] }
+    }
+    return [list $value [expr {$index + 1}]]
+  }
+  if {$first eq "\""} {
+    regexp {\A"((?:[^"\\]|\\.)*)"} [string range $text $index end] match body
+    return [list [subst -nocommands -novariables $body] [expr {$index + [string length $match]}]]
+  }
+  regexp {\A[-+0-9.eE]+|\Atrue|\Afalse|\Anull} [string range $text $index end] word
+  return [list $word [expr {$index + [string length $word]}]]
+}
+
+set handle [open $::env(SYNTH_DESIGN)]
+set design [lindex [json_parse [read $handle] 0] 0]
+close $handle
+
+# libraries, cells first and macros last
+foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
+set_dont_use $::env(SYNTH_DONT_USE)
+foreach lef $::env(SYNTH_LEFS) { read_lef $lef }
+
+# sources
+set include_dirs {}
+if {[dict exists $design inc]} { set include_dirs [dict get $design inc] }
+set options {}
+foreach dir $include_dirs { lappend options -include $dir }
+if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
+  dict for {name value} [dict get $design defines] { lappend options -define $name=$value }
+}
+read_rtl -top $top {*}$options [dict get $design files]
+
+if {[dict exists $design reset] && [dict get $design reset] ne "null"} {
+  set_reset_inputs [dict get [dict get $design reset] port]
+}
+
+# registers stay as written so that the netlist pairs with the RTL register by register
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_cells
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium -stages $out/stages
+
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/paths.rpt
+write_netlist $out/$top.v
