@@ -1,0 +1,198 @@
+source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+source flow/chan/settings.tcl
+
+flow_read_design
+read_sdc $::env(FLOW_SDC)
+flow_set_rc
+flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# outline from the synthesized area
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set plain [$master getName]
+  if {[dict exists $scan_pairs $plain] && ![scan_excluded [$inst getName] $scan_exclude]} {
+    set twin [$db findMaster [dict get $scan_pairs $plain]]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+set needed [expr {($cell_area + $scan_area) * (1.0 + $outline_growth) + $macro_area}]
+set core_target [expr {$needed / $outline_utilization}]
+
+# die height h with (aspect h - 2 margin)(h - 2 margin) = core area, to the nearest step
+set a $outline_aspect
+set m $core_margin
+set b [expr {-2.0 * $m * ($a + 1.0)}]
+set c [expr {4.0 * $m * $m - $core_target}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set height [expr {round($height / $die_step_y) * $die_step_y}]
+set width [expr {round($a * $height / $grid_x) * $grid_x}]
+set core [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+puts [format "outline: cells %.1f um2, scan swap %.1f, macros %.1f, needed %.1f, core target %.1f" \
+  $cell_area $scan_area $macro_area $needed $core_target]
+puts [format "outline: die %.3f x %.3f um, aspect %.4f" $width $height [expr {$width / $height}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site asap7sc7p5t
+source $::env(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# chip macros along the north edge: MY | channel | R0 | channel | R0, so that the first
+# channel takes the pins of two macros and the second those of the third
+proc snap {value step} { expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0} }
+proc snap_up {value step} { expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0} }
+set chip_rams [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  $inst getName
+}]]
+if {[llength $chip_rams] != 3} { error "floorplan: [llength $chip_rams] chip macros, 3 expected" }
+set x [lindex $core 0]
+foreach name $chip_rams orient {MY R0 R0} {
+  set master [[$block findInst $name] getMaster]
+  set macro_width [expr {[$master getWidth] / double($dbu)}]
+  set y [snap [expr {[lindex $core 3] - [$master getHeight] / double($dbu)}] $grid_y]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set x [snap_up [expr {$x + $macro_width + $macro_channel}] $grid_x]
+}
+
+# decision memory in the south-east corner, pins facing west to the decoder
+set decision_ram [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  $inst getName
+}]
+if {[llength $decision_ram] != 1} { error "floorplan: [llength $decision_ram] decision memories, 1 expected" }
+set master [[$block findInst $decision_ram] getMaster]
+set decision_x [snap [expr {[lindex $core 2] - [$master getWidth] / double($dbu)}] $grid_x]
+place_macro -macro_name $decision_ram -location [list $decision_x [lindex $core 1]] -orientation R0 -exact
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# no M5 over the macros' pin columns: the decision memory's pins stand 0.144 um apart, and
+# vias dropped onto them from M5 break the cut spacing, so pins are reached along M4
+set m5 [[$db getTech] findLayer M5]
+set column_margin [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set x0 ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  odb::dbObstruction_create $block $m5 [expr {$x0 - $column_margin}] $y0 [expr {$x1 + $column_margin}] $y1
+}
+
+# pins on the south edge: chip, frame, register and scan ports west, decoder ports east, clock in the middle
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+set west_end [expr {$pin_west_share * $width}]
+set east_start [expr {$pin_east_start_share * $width}]
+set east_end [expr {$decision_x - $macro_halo}]
+set_io_pin_constraint -region "bottom:0-$west_end" \
+  -pin_names [port_names {chip_* frame_* reg_* rst_n scan_*}]
+set_io_pin_constraint -region "bottom:$east_start-$east_end" -pin_names [port_names {dec_*}]
+place_pin -pin_name clk -layer M5 -location [list [snap [expr {$width / 2.0}] 0.048] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_avoidance \
+  -exclude left:* -exclude right:* -exclude top:*
+
+# taps, with rows cut back by the macro halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# top corridor: whole M6 tracks, centred on the die, one third of the die's M6 tracks
+set layer [[$db getTech] findLayer $corridor_layer]
+set pitch [expr {[$layer getPitchY] / double($dbu)}]
+set tracks [expr {int(floor($height / $pitch))}]
+set corridor_tracks [expr {int(ceil($tracks * $corridor_share))}]
+set first_track [expr {($tracks - $corridor_tracks) / 2}]
+set corridor_bottom [expr {$first_track * $pitch}]
+set corridor_top [expr {($first_track + $corridor_tracks) * $pitch}]
+puts [format "corridor: %s tracks %d of %d, y %.3f to %.3f um" $corridor_layer $corridor_tracks $tracks \
+  $corridor_bottom $corridor_top]
+set corridor_box [list 0 [expr {round($corridor_bottom * $dbu)}] [expr {round($width * $dbu)}] \
+  [expr {round($corridor_top * $dbu)}]]
+
+# power grid, then no supply shape left in the corridor
+source flow/chan/pdn.tcl
+lassign $corridor_box cx0 cy0 cx1 cy1
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        if {$corridor_layer ni $names} continue
+      } elseif {[[$sbox getTechLayer] getName] ne $corridor_layer} continue
+      if {[$sbox xMin] < $cx1 && $cx0 < [$sbox xMax] && [$sbox yMin] < $cy1 && $cy0 < [$sbox yMax]} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $corridor_layer} continue
+      if {[$box xMin] < $cx1 && $cx0 < [$box xMax] && [$box yMin] < $cy1 && $cy0 < [$box yMax]} {
+        odb::dbBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "corridor: $removed supply shapes and pins removed"
+
+# the router keeps out of the corridor on M6
+odb::dbObstruction_create $block $layer {*}$corridor_box
+set handle [open $::env(FLOW_OUT)/corridor.txt w]
+puts $handle "$corridor_layer $corridor_bottom $corridor_top $corridor_tracks $tracks"
+close $handle
+
+# scan flops
+set swapped [scan_swap $scan_pairs $scan_exclude scan_en]
+puts "scan: $swapped flops swapped"
+global_connect
+
+# checks
+check_macros {R0 MY}
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+report_design_area
+flow_stage_checks power_grid
+flow_save 1_floorplan
+
+# early abstract for the top, with the corridor open to its routing
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $layer} { odb::dbObstruction_destroy $obstruction }
+}
+write_abstract_lef $::env(FLOW_OUT)/$::env(FLOW_TOP)_floorplan.lef

@@ -1,0 +1,56 @@
+# every endpoint timed and every register clocked
+proc check_constraints {report} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks > $report]} {
+    error "check: constraints leave endpoints, ports or clocks untimed; see $report"
+  }
+}
+
+# macros placed, fixed, inside the core, on the manufacturing grid, apart, and turned only as allowed
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+      continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $edges x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {$x0 % $grid || $y0 % $grid} { lappend faults "$name is off the manufacturing grid" }
+    if {[$inst getOrient] ni $orientations} { lappend faults "$name is turned [$inst getOrient]" }
+    foreach {other box_other} $boxes {
+      lassign $box_other a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { lappend faults "$name overlaps $other" }
+    }
+    lappend boxes $name $edges
+  }
+  if {[llength $faults]} { error "check: illegal macro placement: [join $faults {; }]" }
+  return [expr {[llength $boxes] / 2}]
+}
+
+# every supply pin of every instance on a supply net of its own kind
+proc check_supply_pins {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "check: [llength $faults] supply pins unconnected, first [lrange $faults 0 9]"
+  }
+}
