@@ -60,6 +60,11 @@ foreach dir $include_dirs { lappend options -include $dir }
 if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
   dict for {name value} [dict get $design defines] { lappend options -define $name=$value }
 }
+# modules hardened at their own level stay instances with the ports of their RTL, so that this
+# level needs none of their views
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) { lappend options -blackbox $module }
+}
 read_rtl -top $top {*}$options [dict get $design files]
 
 if {[dict exists $design reset] && [dict get $design reset] ne "null"} {
