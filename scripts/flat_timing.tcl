@@ -92,20 +92,28 @@ foreach instance $instances {
   lappend lines [join $row "  "]
 }
 
-# worst slack through each partition port but the clock, over the port's net inside all eight
-# instances, for the port budgets
+# worst slack through each partition port but the clock, in each instance and over all eight, for
+# the port budgets; a port without a timed path in this mode (nothing inside reads or drives it, or
+# case analysis cuts it) reads "-"
+proc slack_text {slack} { expr {$slack eq "" ? "-" : [format %.1f $slack]} }
+proc lesser {a b} { expr {$a eq "" ? $b : ($b eq "" ? $a : min($a, $b))} }
 set port_lines {}
+set instance_lines {}
 foreach port [lsort -dictionary [lmap pin [get_pins [lindex $instances 0]/*] { get_property $pin lib_pin_name }]] {
   if {$port eq "clk"} continue
-  set nets [get_nets [lmap instance $instances { string cat $instance / $port }]]
-  set row [list $mode $port]
-  foreach {delay corner} {max ss max ff min ss min ff} {
-    # a port that nothing inside reads or drives has no path and reads "-"
-    set slack ""
-    if {[llength [get_pins -quiet -of_objects $nets]]} { set slack [worst through $nets $delay $corner] }
-    lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+  set worst_row {"" "" "" ""}
+  foreach instance $instances {
+    set net [get_nets $instance/$port]
+    set row {}
+    foreach {delay corner} {max ss max ff min ss min ff} {
+      set slack ""
+      if {[llength [get_pins -quiet -of_objects $net]]} { set slack [worst through $net $delay $corner] }
+      lappend row $slack
+    }
+    lappend instance_lines [join [list $mode $port $instance {*}[lmap slack $row { slack_text $slack }]] "  "]
+    set worst_row [lmap old $worst_row slack $row { lesser $old $slack }]
   }
-  lappend port_lines [join $row "  "]
+  lappend port_lines [join [list $mode $port {*}[lmap slack $worst_row { slack_text $slack }]] "  "]
 }
 
 set handle [open $::env(FLAT_REPORT) w]
@@ -113,5 +121,8 @@ puts $handle [join $lines \n]
 close $handle
 set handle [open $::env(FLAT_PORTS) w]
 puts $handle [join $port_lines \n]
+close $handle
+set handle [open $::env(FLAT_PORT_INSTANCES) w]
+puts $handle [join $instance_lines \n]
 close $handle
 puts "FLAT PASS [llength $lines] rows in $::env(FLAT_REPORT)"

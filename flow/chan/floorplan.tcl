@@ -118,6 +118,59 @@ place_pin -pin_name clk -layer M5 -location [list [snap [expr {$width / 2.0}] 0.
 place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_avoidance \
   -exclude left:* -exclude right:* -exclude top:*
 
+# The pin placer keeps the pins of one layer apart but lets an M3 pin and an M5 pin share an x,
+# and the top's router then cannot reach both. Its order is kept, and each group moves onto
+# pairs of slots around its old centre: an M3 track, then the M5 track nearest half a pair on.
+lassign $pin_layers low_layer high_layer
+proc track_xs {layer} {
+  set block [ord::get_db_block]
+  [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX
+}
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} { set best $value }
+  }
+  return $best
+}
+proc first_from {values limit} {
+  foreach value $values {
+    if {$value >= $limit} { return $value }
+  }
+  error "floorplan: no track from [expr {$limit / double($::dbu)}] um on"
+}
+set low_tracks [track_xs $low_layer]
+set high_tracks [track_xs $high_layer]
+set pair [expr {round($pin_pair_pitch * $dbu)}]
+foreach {patterns start end} [list {chip_* frame_* reg_* rst_n scan_*} $pin_corner_avoidance $west_end \
+  {dec_*} $east_start $east_end] {
+  set pins {}
+  foreach name [port_names $patterns] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set centre [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])}]
+  set span [expr {(([llength $pins] + 1) / 2) * $pair}]
+  set first [expr {max(round($start * $dbu), min(round($end * $dbu) - $span, round($centre - $span / 2.0)))}]
+  if {$first + $span > round($end * $dbu)} {
+    error "floorplan: [llength $pins] pins of $patterns take [expr {$span / double($dbu)}] um, more than $start to $end um"
+  }
+  set low_x [first_from $low_tracks $first]
+  set index 0
+  foreach pin $pins {
+    set x [expr {$low_x + ($index / 2) * $pair}]
+    set layer $low_layer
+    if {$index % 2} {
+      set x [nearest $high_tracks [expr {$x + $pair / 2}]]
+      set layer $high_layer
+    }
+    place_pin -pin_name [lindex $pin 0] -layer $layer -location [list [expr {$x / double($dbu)}] 0] -force_to_die_boundary
+    incr index
+  }
+}
+check_pin_spacing $pin_layer_spacing
+
 # taps, with rows cut back by the macro halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

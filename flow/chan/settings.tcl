@@ -22,6 +22,10 @@ set pin_west_share 0.45
 set pin_east_start_share 0.55
 # clear of the corners, where the top's channel between partitions is at most 12 um
 set pin_corner_avoidance 6.0
+# one M3 and one M5 pin in each 0.576 um (16 M3 and 12 M5 tracks), so that pins of the two
+# layers stand over 0.25 um apart, with at least two free M5 tracks between them
+set pin_pair_pitch 0.576
+set pin_layer_spacing 0.096
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -54,3 +54,34 @@ proc check_supply_pins {} {
     error "check: [llength $faults] supply pins unconnected, first [lrange $faults 0 9]"
   }
 }
+
+# pins of different layers kept apart along an edge, edge to edge, so that a router above can reach each
+proc check_pin_spacing {min_distance} {
+  set block [ord::get_db_block]
+  set gap [$block micronsToDbu $min_distance]
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName] \
+          [$bterm getName]]
+      }
+    }
+  }
+  set shapes [lsort -integer -index 0 $shapes]
+  set faults {}
+  set count [llength $shapes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] x0 y0 x1 y1 layer name
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $shapes $j] a0 b0 a1 b1 other_layer other
+      if {$a0 >= $x1 + $gap} break
+      if {$other_layer eq $layer || $b0 >= $y1 + $gap || $y0 >= $b1 + $gap} continue
+      lappend faults "$name ($layer) and $other ($other_layer)"
+    }
+  }
+  if {[llength $faults]} {
+    error "check: [llength $faults] pairs of pins on different layers closer than $min_distance um, first [lrange $faults 0 4]"
+  }
+}

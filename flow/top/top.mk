@@ -34,22 +34,24 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/6_final.png
 flat-timing: $(TOP)/reports/flat_timing.rpt
 
-# synthesis, in which the partition's Liberty cell stands for its RTL, not built at this level
+# synthesis, in which the partition is a black box with the ports of its RTL, so that it needs
+# none of the partition's views and runs in CI, where the partition is placed but not routed
 $(TOP)/synth.stamp: FORCE
-	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(CHAN_LIB_SS) $(SYNTH_SCRIPT) tools/tools.mk \
-	  "=VT=$(VT)" "=DONT_USE=$(TOP_DONT_USE)"
+	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	  "=VT=$(VT)" "=DONT_USE=$(TOP_DONT_USE)" "=BLACKBOXES=$(CHAN_TOP)"
 
 $(TOP)/synth/$(TOP_TOP).v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	SYNTH_TOP=$(TOP_TOP) SYNTH_DESIGN=$(TOP_DESIGN) SYNTH_OUT=$(TOP)/synth SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_LIBS="$(LIBS_SS) $(CHAN_LIB_SS)" SYNTH_LEFS="$(LEFS) $(CHAN_LEF)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=$(CHAN_TOP) \
 	  $(call SYNTH_RUN,$(TOP)/synth/synth) > $(TOP)/synth/synth.log 2>&1 || \
 	  { tail -20 $(TOP)/synth/synth.log; exit 1; }
 	grep -h "cells," $(TOP)/synth/synth.log | tail -1
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before; the stamp waits for that database, or
+# it would hold the old one's content and the next make would run the stage again
 define top_stage
-$(TOP)/$(1).stamp: FORCE
+$(TOP)/$(1).stamp: FORCE $(2)
 	@$(STAMP) $$@ $(2) flow/top/$(3).tcl $(TOP_FLOW) $(COMMON_TCL) $(TOP_SDC) $(TOP_SDC_SHIFT) \
 	  $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(4)
 
@@ -86,6 +88,7 @@ flat_env = FLAT_NETLISTS="$(TOP)/6_final.v $(CHAN_NETLIST)" FLAT_TOP=$(TOP_TOP) 
 $(TOP)/reports/flat_%.rpt: $(TOP)/6_final.odb $(CHAN_NETLIST) $(CHAN_SPEF) scripts/flat_timing.tcl \
   constraints/$(TOP_TOP).%.sdc
 	$(flat_env) FLAT_SDC=constraints/$(TOP_TOP).$*.sdc FLAT_REPORT=$@ FLAT_PORTS=$(TOP)/reports/flat_ports_$*.rpt \
+	  FLAT_PORT_INSTANCES=$(TOP)/reports/flat_port_instances_$*.rpt \
 	  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log) > /dev/null || \
 	  { grep -E "FLAT FAIL|ERROR" $(TOP)/logs/flat_$*.log | tail -5; rm -f $@; exit 1; }
 
