@@ -269,10 +269,18 @@ module chan_sequencer #(
     end
   end
 
+  // one compare per entry, because a part-select write at a variable base is
+  // lowered to a negative shift that simulates as zero above entry 0
+  integer entry;
+
   always @(posedge clk) begin
-    if (allocate) begin
-      map_phase[2 * stage_interval +: 2] <= phase;
-      next_stream_row[3 * stream +: 3] <= stage_row;
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+      if (allocate && stage_interval == entry[3:0])
+        map_phase[2 * entry +: 2] <= phase;
+    end
+    for (entry = 0; entry < 12; entry = entry + 1) begin
+      if (allocate && stream == entry[3:0])
+        next_stream_row[3 * entry +: 3] <= stage_row;
     end
   end
 
