@@ -45,19 +45,14 @@ STAMP := flow/common/stamp.sh
 COMMON_TCL := flow/common/load.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/clock.tcl $(PNR_HOOKS)
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))')
 
-.PHONY: FORCE all ci ci-function
+.PHONY: FORCE all ci
 FORCE:
 
 all: final-chan
 
-# every landing: the function checks of each level, then each level's flow checks
-ci: ci-function ci-chan
-
-ci-function:
-	@for config in $(wildcard signoff/scdma_*.toml); do \
-	  case $$config in *.limits.toml) continue ;; esac; \
-	  signoff run $$config --only lock,design,bench || exit 1; \
-	done
+# every landing: scripts/ci.sh runs each step, goes on past a failure and fails at the end
+ci:
+	scripts/ci.sh
 
 # partition
 CHAN_TOP := scdma_chan
@@ -185,3 +180,4 @@ equiv-chan: $(CHAN)/2_place.odb
 	@tail -1 $(CHAN_EQUIV)/equiv.out
 
 -include flow/top/top.mk
+-include scripts/checks.mk
