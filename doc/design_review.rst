@@ -81,8 +81,12 @@ First round
      - Balancing the top's port registers to the partitions puts their
        clock about 0.5 ns late.
      - minor
-     - The top's port registers form their own balanced group.
-     - top clock tree run and flat timing
+     - Built first as planned: the separate group sat at 421 ps against a
+       645 ps mean and missed ``mac_ready`` to ``mac_data`` by 37.9 ps, and
+       sign-off holds port registers within 30 ps of the clock's mean
+       arrival. The port registers are on the common balanced tree instead.
+     - top clock tree run (port registers within +4.6/-1.8 ps of the mean);
+       flat timing
    * - R11
      - A 127-chip m-sequence sums to -1, so its shifts are not orthogonal
        to code 0 without the right leading chip.
@@ -172,7 +176,8 @@ Second round
        chips into one.
      - minor
      - ``frame_start`` reaches every channel; a frame cut short is dropped.
-     - ``modulations`` (disabled channels)
+     - ``registers`` (a channel disabled in mid-frame); enabling it again
+       within the same frame is not tested
    * - S12
      - Register writes one cycle before ``frame_start``, reads of changing
        counters, CHANNEL_ENABLE and FRAME_LOAD races had no outcome.

@@ -436,6 +436,314 @@ access at a time to the core through a four-phase request and acknowledge
 handshake, with two-flop synchronizers on the request and the acknowledge,
 and address and data held stable while the request is high.
 
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle of aspect 1.4, wider than tall, whose core is
+filled to 54% by its standard cells and macros together. The floorplan
+stage derives the core area from the synthesized netlist (``make
+synth-chan``, 26,010 cells at 12 lanes).
+
+.. table:: Partition core area
+
+   ============================================  ===========
+   item                                          area (um2)
+   ============================================  ===========
+   standard cells after synthesis                3,984
+   scan flops in place of plain flops            510
+   clock tree, hold and repair buffers (10%)     449
+   three ``fakeram_256x64`` of 16.72 x 42 um     2,107
+   one ``fakeregfile_128x64`` of 8.36 x 33.6 um  281
+   cells and macros                              7,331
+   core at 54% (7,331 / 0.54)                    13,576
+   ============================================  ===========
+
+The scan term is the area difference between each flop and its scan twin.
+With a core margin ``m`` of 2.16 um, the die height ``h`` solves
+``(1.4 h - 2 m)(h - 2 m) = 13,576 um2``, which gives ``h`` = 102.18 um.
+The height is rounded to a multiple of 0.54 um (two rows), so that the top
+and bottom rails belong to opposite nets, and the width, 1.4 times the
+height, to the 0.432 um placement grid.
+
+.. table:: Partition outline
+
+   ===============  ===============================
+   figure           value
+   ===============  ===============================
+   die              142.992 x 102.060 um
+   aspect           1.401
+   core margin      2.16 um on every side
+   core             138.672 x 97.740 um, 13,554 um2
+   utilization      54% after routing (52% placed)
+   ===============  ===============================
+
+A first estimate of about 123 by 88 um assumed 0.125 um2 a cell. The
+synthesized cells average 0.153 um2, so the outline is larger.
+
+Macros
+~~~~~~
+
+Every signal pin of ``fakeram_256x64`` lies on M4 along one of its 42 um
+sides. A quarter turn would face the pins south, but the three chip macros
+would then take 126 um of the 139 um core width on their own, and their M4
+supply bars would run across the M4 routing direction. The macros are
+therefore placed in R0 or MY only.
+
+The three chip macros stand side by side along the north edge of the core,
+with a vertical channel between each pair that opens south into the lane
+array. The first is mirrored (MY), so that its pins face east into the
+first channel, where the second macro's pins face west. The third macro's
+pins face west into the second channel. The decision memory stands in R0
+in the south-east corner, with its pins facing west towards the decoder
+and close to the ``dec_*`` pins.
+
+.. table:: Macro placement
+
+   ==================================  ======================  ======  ===============  ================
+   instance                            cell                    orient  origin (um)      pins face
+   ==================================  ======================  ======  ===============  ================
+   ``u_chip_store.u_ram0.u_macro``     ``fakeram_256x64``      MY      2.160, 56.160    east, channel 1
+   ``u_chip_store.u_ram1.u_macro``     ``fakeram_256x64``      R0      37.584, 56.160   west, channel 1
+   ``u_chip_store.u_ram2.u_macro``     ``fakeram_256x64``      R0      73.008, 56.160   west, channel 2
+   ``u_decoder.u_decisions.u_macro``   ``fakeregfile_128x64``  R0      132.192, 2.160   west
+   ==================================  ======================  ======  ===============  ================
+
+Every macro has a halo of 2.16 um. A row shorter than 14 um beside a macro
+gets no tap cells, so each channel is set to 18.576 um, which leaves
+18.576 - 2 x 2.16 = 14.256 um of rows between the halos. Snapped to the
+0.432 um grid, the channels are 18.704 um wide. The chip macros stand at
+the highest point of the 2.16 um grid at which they fit below the core
+edge, so their top edges lie at y 98.16 um. The standard cells fill the
+rest of the core, the channels included.
+
+No M5 is drawn over a macro's column of signal pins, and those pins are
+reached along M4. The decision memory's pins stand 0.144 um apart, and vias
+dropped onto them from M5 broke the cut spacing (323 router violations
+before the keep-out was added).
+
+Pins
+~~~~
+
+All 148 signal pins lie on the south edge. Pins alternate between M3 and
+M5, and each pair of one M3 and one M5 pin takes 0.576 um (16 M3 tracks and
+12 M5 tracks). Pins on different layers stand at least 0.285 um apart,
+centre to centre, because the top's router can't reach an M3 pin and an M5
+pin at the same x. The floorplan stage stops if two pins are closer than
+0.096 um edge to edge. No pin lies within 6 um of a corner.
+
+.. table:: Pin groups on the south edge (final layout of ``make final-chan``)
+
+   ================================================================  ====  ============  ======
+   group                                                             pins  x (um)        layers
+   ================================================================  ====  ============  ======
+   ``chip_*``, ``frame_*``, ``reg_*``, ``rst_n`` and ``scan_*``      112   32.1 to 64.1  M3, M5
+   ``clk``                                                           1     71.484        M5
+   ``dec_*``                                                         35    83.2 to 93.0  M3, M5
+   ================================================================  ====  ============  ======
+
+The west group takes 56 pairs, 32.3 um, within the west 45% of the edge.
+The ``dec_*`` group takes 18 pairs, 10.4 um, between 55% of the width and
+the decision memory's halo.
+
+M6 corridor
+~~~~~~~~~~~
+
+A neighbour's MAC-side bus crosses the array on M6. The partition
+therefore leaves one third of its M6 tracks to the top, as one horizontal
+corridor across its full width that holds no signal, clock or supply shape
+of the partition. The die height holds 1,594 M6 tracks at a pitch of
+0.064 um, and a third, rounded up, is 532 tracks. The corridor is centred,
+with 531 tracks below it and 531 above.
+
+.. table:: M6 corridor, in the partition's own frame
+
+   ===========  ==========================
+   figure       value
+   ===========  ==========================
+   y            33.984 to 68.032 um
+   height       34.048 um, 532 tracks
+   x            0 to 142.992 um
+   ===========  ==========================
+
+Because the corridor is centred, an MX copy has it at the same height,
+within 0.05 um, as an R0 copy. The partition's router sees a blockage over
+it. The abstract view that the top reads leaves it open.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top places the eight partitions in two rows of four. The upper row
+(``u_chan0`` to ``u_chan3``) is R0 and the lower row (``u_chan4`` to
+``u_chan7``) is MX, so that every pin edge faces the band between the
+rows. The die follows from the partition outline.
+
+.. table:: Top die
+
+   ======  ===========================================  ==========
+   axis    sum                                          um
+   ======  ===========================================  ==========
+   width   2 x 4.32 + 4 x 142.992 + 3 x 10.8             613.008
+   height  2 x 5.94 + 2 x 102.060 + 30.24                246.240
+   ======  ===========================================  ==========
+
+The west and east margins are 4.32 um. The north and south margins start
+at 4.32 um and grow to 5.94 um, so that the band's edges and the die's
+edge fall on the 2.16 um row grid. The channels between partitions in a
+row are 10.8 um wide, under the 12 um limit, and give a column pitch of
+153.792 um on the 0.432 um grid. Channels and margins hold no rows, since rows that short
+would get no taps, so all of the top's cells stand in the band. The
+channel between the second and third columns carries ``clk``, ``rst_n``
+and ``frame_strobe`` down from the north edge.
+
+The band runs from y 108.00 to 138.24 um, 14 rows of 2.16 um. Its height is
+set by the wires that run along it. At each channel the place stage
+(``make place-top``) counts the nets that cross the band against the band's
+M4 and M6 tracks (630 + 472 = 1,102).
+
+.. table:: Nets along the band (``make place-top``)
+
+   =====================  ====  ===================
+   cut                    nets  share of the tracks
+   =====================  ====  ===================
+   west channel           236   21%
+   middle channel         398   36%
+   east channel           276   25%
+   =====================  ====  ===================
+
+The busiest cut is the middle one, not the east end as first estimated.
+At global routing the tightest routing cells near the middle were filled
+to 105 to 109%, so the band was kept at 30.24 um.
+
+``clk`` lies at the middle of the north edge on M5, with ``rst_n`` and
+``frame_strobe`` within 4 um of it. ``chip_*`` and ``scan_*`` lie on the
+west edge and ``mac_*`` and the AHB-Lite ports on the east edge, all
+within the band's height, on M4 and M6. The partitions route on M1 to M6
+and the top on M1 to M7.
+
+Clocking
+--------
+
+Partition clock
+~~~~~~~~~~~~~~~
+
+``clk`` enters the partition on M5 at the middle of its south edge. The
+tree is built from that pin over the whole core on M4 to M6, with its skew
+bounded to 30 ps so that timing repair can't spend it. The SRAM clock
+pins are taken off the clock net before the tree is built, because the
+tree builder would otherwise give the macros a tree of their own, clocked
+apart from the flops. After the build, every SRAM clock pin gets a leaf
+buffer of its own, of the same cell as the nearest leaf buffer of the
+register tree and fed from the same net, so that it shares that leaf's
+latency. Hanging the SRAM pins straight on the leaf nets broke the 60 ps
+clock-slew limit on 76 pins.
+
+In the clock tree stage (``make cts-chan``) the latency from the pin is
+227 to 249 ps and the skew 22 ps.
+
+The port budgets count from the mean clock arrival at the partition's
+registers, so the constraints are read again once the tree is built, ahead
+of timing repair. Hold repair leaves 10 ps of margin, and 20 ps on paths
+from input ports. Hold inside the partition read 4 to 6 ps worse in flat
+timing than in the partition alone, and an input-port path that the flow
+had left 10 ps clear read 2.5 ps short at sign-off.
+
+Top clock
+~~~~~~~~~
+
+``clk`` enters at the middle of the north edge and drops through the
+channel between the second and third columns to a root buffer at the
+middle of the band. From there one balanced tree runs east and west along
+the band to the eight partition clock pins and to every register of the
+band, on M4 to M7, with its skew bounded to 30 ps. The tree builder counts
+each partition's insertion delay as the partition's timing view gives it,
+so the partition clock pins are clocked earlier than the band's
+registers by about that much.
+
+.. table:: Clock arrival at SS after the top's tree (``make cts-top``)
+
+   ======================  ===========
+   sinks                   arrival
+   ======================  ===========
+   partition clock pins    427 ps
+   band registers          640 ps
+   ======================  ===========
+
+The difference of 213 ps stands for the partition's own tree, which
+measured 227 to 249 ps in the partition's clock tree stage.
+
+The top's port registers are the first registers behind ``chip_*`` and
+``frame_strobe`` and the registers that drive ``mac_*``. They hang on the
+same tree as the other band registers. Sign-off requires the registers on
+port paths to lie within 30 ps of the clock's mean arrival on ASAP7. A first
+version of the tree gave the port registers a balanced group of their own
+at their pins. Built that way, the group arrived at 421 ps against a mean of 645 ps,
+missed setup from ``mac_ready`` to ``mac_data`` by 37.9 ps (TNS -1,731 ps)
+and broke that rule. On the common tree, the tree stage's report
+(``cts.rpt``) puts the port registers within 1.4 ps below and 2.0 ps above
+the band registers' mean at SS, and within 1.8 ps below and 4.6 ps above
+it at FF. The tree's cells are kept through timing repair so that the port
+registers stay at the mean. The sign-off clocks check has not yet been run
+on the top.
+
+``hclk`` enters on the east edge and has a tree of its own, built in the
+same step, for the fabric side of the register bridge. The two clocks meet
+only in the bridge's synchronizers and the data that they qualify. In the
+shift mode both clocks run at 10 ns on the same trees.
+
+Power
+-----
+
+Each level has its own grid, and the top's grid feeds the partitions'
+through their M6 supply pins.
+
+.. table:: Power grid
+
+   =========  =====  ==============================  ==========  ==========
+   level      layer  shape                           width (um)  pitch (um)
+   =========  =====  ==============================  ==========  ==========
+   partition  M1     rails along the rows            0.018       row
+   partition  M2     rails along the rows            0.018       row
+   partition  M5     vertical straps                 0.12        5.184
+   partition  M6     horizontal straps, supply pins  0.288       5.4
+   top        M1     rails along the band's rows     0.018       row
+   top        M2     rails along the band's rows     0.018       row
+   top        M7     vertical straps, supply pins    0.544       10.8
+   =========  =====  ==============================  ==========  ==========
+
+In the partition the rails join the M5 straps, and the M5 straps join the
+M6 straps. The SRAMs' M4 supply bars meet the M5 straps that cross them.
+No M6 strap or via to M6 is drawn inside the corridor, so the supply pins
+are the M6 straps above and below it, and the M5 straps carry the supply
+across it. At the top the band's rails tie straight to the M7 straps,
+which run over the whole die and join the partitions' M6 straps through
+V6 cuts at a pitch of 0.34 um, because the default via arrays stand closer
+than the design rules allow.
+
+The static IR drop on each rail is at most 2.5% in total. A partition's
+drop adds to the top's, because its grid draws its current through the
+top's straps, so the limit is shared between the levels.
+
+.. table:: Static IR drop on each of VDD and VSS
+
+   =========  ======  ==================================
+   level      limit   last figure
+   =========  ======  ==================================
+   partition  1.0%    not yet measured
+   top        1.5%    0.44%, estimate, band current only
+   total      2.5%
+   =========  ======  ==================================
+
+The analysis takes 3 mW for each ``fakeram_256x64`` and 2 mW for each
+``fakeregfile_128x64``, 11 mW of macro power in each partition, and every
+figure built on them is an estimate. The top's 0.44% comes from an early
+sign-off run of the power and drop checks on the top, with 5.66 mW in the
+band and no power counted in the partitions, so it leaves out the
+partitions' current through the M7 straps. The partition's figure is not
+yet measured, because the activity run on its netlist did not build.
+
 Resets
 ------
 
