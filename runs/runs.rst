@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at sign-off's
+corners where the stage is final (setup at SS, hold at FF) and from the
+flow's own reports otherwise. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - partition
+     - synthesis
+     - about 0
+     -
+     -
+     -
+     -
+     - 25,756 cells at 12 lanes
+     - lanes_first_synthesis
+   * - first layout
+     - partition
+     - GDS
+     - +41.6
+     - 0
+     - +10.1
+     - 0
+     - 0 router
+     - die 14,594 um2
+     -
+   * - first top layout
+     - top
+     - detailed route, 24 violations
+     - +6.8 (tree)
+     - 0
+     - +10.2
+     - 0
+     - 24 router
+     - die 150,946 um2
+     - top_first_route
+   * - pins interleaved
+     - partition, top
+     - GDS
+     - +29.3 / +95.5
+     - 0
+     - +9.2 / +9.2
+     - 0
+     - 0 router
+     - as above
+     - top_first_route
+   * - first mutants
+     - top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_rtl_reading
+   * - budget before revision
+     - both, flat
+     - flat timing
+     - +29.3
+     - 0
+     - +9.2
+     -
+     -
+     -
+     - budget_before
+   * - first whole sign-off
+     - partition
+     - sign-off, FAIL
+     - +33.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - core 13,554 um2
+     - chan_signoff_first
