@@ -8,14 +8,13 @@ were made at the slow corner with a 1,000 ps clock.
 
 .. table:: Partition cells against lane count
 
-   =====  =======================  ========================  =========
-   lanes  cells, flat trial        cells, every register     registers
-                                   kept (``make synth-chan``)
-   =====  =======================  ========================  =========
-   12     24,184                   25,756                    6,999
-   16     25,779                   27,509                    7,423
-   20     27,491                   29,059                    7,847
-   =====  =======================  ========================  =========
+   =====  =================  ===========================  =========
+   lanes  cells, flat trial  cells, every register kept   registers
+   =====  =================  ===========================  =========
+   12     24,184             25,756                       6,999
+   16     25,779             27,509                       7,423
+   20     27,491             29,059                       7,847
+   =====  =================  ===========================  =========
 
 Each lane costs about 410 cells. Twelve lanes come nearest 24,000 by either
 count, so ``SCDMA_LANES`` is 12. The decoder alone is about 12,300 cells,
@@ -26,5 +25,5 @@ budget is about 22,400 cycles against 25,000.
 Keeping every register, as the synthesis script does so that sign-off's RTL
 check can follow them, adds about 6% to the flat count. The trial figures
 come from single runs of the synthesis tool on the partition alone; the
-kept-register figures from ``make synth-chan`` with ``LANES`` overridden in
+kept-register figures (last column too) from ``make synth-chan`` with ``LANES`` overridden in
 a scratch copy. Timing was not judged at this step.
