@@ -54,6 +54,18 @@ all: final-chan
 ci:
 	scripts/ci.sh
 
+# every level from the checkout to GDS, then the sign-off command on each level, the
+# partition first since the top's levels check reads its run, and the project's own checks
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff:
+	$(MAKE) final-chan final-top
+	status=0; \
+	signoff run signoff/scdma_chan.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/scdma_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) flat-timing own-checks || status=1; \
+	exit $$status
+
 # partition
 CHAN_TOP := scdma_chan
 CHAN_DESIGN ?= designs/$(CHAN_TOP).json
