@@ -66,7 +66,18 @@
     ],
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modulations",
+      "+test=c2k13",
+      "+test=same_config",
+      "+test=backpressure +seed=1",
+      "+test=ready_low",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=first_cycle",
+      "+test=unused_codes",
+      "+test=registers",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

@@ -677,6 +677,23 @@ module scdma_tb;
     chip_valid = 1'b0;
   endtask
 
+  // frames of one chip each, a strobe beside every chip, and a last strobe that ends the last of them
+  task automatic drive_one_chip_frames(input int channel, input int count);
+    @(negedge clk);
+    repeat (count) begin
+      chip_random = xorshift(chip_random);
+      frame_strobe = 1'b1;
+      chip_valid = 1'b1;
+      chip_channel = 3'(channel);
+      chip_i = chip_random[7:0];
+      chip_q = chip_random[15:8];
+      @(negedge clk);
+    end
+    chip_valid = 1'b0;
+    @(negedge clk);
+    frame_strobe = 1'b0;
+  endtask
+
   task automatic drive_strobe;
     @(negedge clk);
     frame_strobe = 1'b1;
@@ -956,6 +973,17 @@ module scdma_tb;
     return 32'd0;
   endfunction
 
+  // the settings that a channel's frame takes, from the last FRAME_CONFIG write up to that frame
+  function automatic logic [31:0] frame_setting(input int frame, input int channel);
+    logic [31:0] value;
+    value = config_value(channel_address(channel, FRAME_CONFIG));
+    for (int index = 1; index <= frame_config_count; index++)
+      if (int'(frame_config_record[index][63:48]) <= frame
+          && frame_config_record[index][47:32] == channel_address(channel, FRAME_CONFIG))
+        value = frame_config_record[index][31:0];
+    return value;
+  endfunction
+
   // resets
   int unsigned fabric_release_hcycle = 0;
   realtime core_release_time = 0;
@@ -1169,11 +1197,11 @@ module scdma_tb;
   // forced into a macro that a stream is reading.
   task automatic test_c2k13;
     int lanes;
-    watchdog_cycles = 45000;
+    watchdog_cycles = 75000;
     read_lanes(lanes);
     apply_config(-1);
     wait_cycles(40);
-    for (int frame = 0; frame < frame_count; frame++) begin
+    for (int frame = 0; frame < 6; frame++) begin
       if (frame > 0)
         apply_frame_config(frame);
       drive_frame(frame, 0, 0);
@@ -1183,9 +1211,28 @@ module scdma_tb;
     check_despread(4, lanes, config_value(channel_address(4, FRAME_CONFIG)), 13 * 32);
     wait_for_channel_frame(0, 3, 30000);
     check_despread(3, lanes, config_value(channel_address(3, FRAME_CONFIG)), 5 * 32);
-    wait_for_output(30000);
-    check_channel_counts(3, frame_count - 1, int'(frame_number[frame_count - 1]), 32'd0, 32'd0);
+    wait_for_frame(5, 30000);
+    check_channel_counts(3, 5, int'(frame_number[5]), 32'd0, 32'd0);
     check_channel_counts(4, 2, int'(frame_number[1]), 32'd0, 32'd0);
+
+    // frames 6 and 7 (K = 1) put frame 8 (C = 2, K = 7) at slot 2, so every pass that crosses a mini-slot boundary
+    // reads three intervals from macro 2. Frame 7 reads macro 1 alone while frame 8's chips go to all three
+    // macros, and none of them is forced, so its despread has no stall.
+    for (int frame = 6; frame < frame_count; frame++) begin
+      apply_frame_config(frame);
+      drive_frame(frame, 0, 0);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (frame_expected_channels[7][channel]) begin
+        wait_for_channel_frame(7, channel, 10000);
+        check_despread(channel, lanes, frame_setting(7, channel), 0);
+      end
+    wait_for_output(30000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (frame_expected_channels[8][channel]) begin
+        check_despread(channel, lanes, frame_setting(8, channel), 0);
+        check_channel_counts(channel, 3, int'(frame_number[8]), 32'd0, 32'd0);
+      end
   endtask
 
   // same_config: channel 5 gets a copy of channel 2's chips and settings, so only the channel number tells
@@ -1232,6 +1279,8 @@ module scdma_tb;
 
     // frame 1 gives all eight channels one-word packets, which they make several times faster than a link at
     // 12% can take them. Every channel that owes words then has a packet at the arbiter at every grant.
+    // Channels 0, 4 and 5 decode 64-QAM at a gain just below the point where bit errors begin, so a symbol that
+    // waits in the decoder's input stage while the link holds it back must keep its frame's gain.
     apply_frame_config(1);
     ready_percent = 0;
     drive_frame(1, 0, 0);
@@ -1705,7 +1754,7 @@ module scdma_tb;
   task automatic test_registers;
     int lanes;
     realtime load_written;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 120000;
 
     check_register(IDENTITY_ADDRESS, IDENTITY_VALUE, ALL_BITS, "IDENTITY");
     read_lanes(lanes);
@@ -1760,6 +1809,8 @@ module scdma_tb;
     check_register(channel_address(3, CHANNEL_CAPABILITY), 32'(lanes), ALL_BITS, "channel CAPABILITY after a write");
     check_register(channel_address(3, 8), 32'd0, ALL_BITS, "unused index 8 after a write");
     check_register(channel_address(3, 40), 32'd0, ALL_BITS, "unused index 40 after a write");
+    check_register(channel_address(3, FRAME_CONFIG), (32'h0013_1025 * 4) & FRAME_CONFIG_MASK, FRAME_CONFIG_MASK,
+                   "FRAME_CONFIG after writes to the other indices");
 
     // ERROR responses, and no effect from an errored write
     write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0000);
@@ -1892,6 +1943,18 @@ module scdma_tb;
       check_register(channel_address(channel, STATUS), 32'd0, 32'h0000_0040, $sformatf("channel %0d STATUS at the end", channel));
       check_channel_counts(channel, 0, -1, 32'd0, channel == 4 ? 32'h0001_0000 : channel == 6 ? 32'h0000_0002 : 32'd0);
     end
+
+    // the short-frame drop count saturates: a strobe with one chip in every cycle drops the frame before it
+    write_register(channel_address(2, FRAME_CONFIG), 32'h000C_0040);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0004);
+    wait_clk_after(transfer_end_time[0], 40);
+    drive_one_chip_frames(2, 65534);
+    wait_cycles(20);
+    check_register(channel_address(2, DROPS_FRAME), 32'h0000_FFFE, ALL_BITS, "DROPS_FRAME one short of saturation");
+    drive_one_chip_frames(2, 5);
+    wait_cycles(20);
+    check_register(channel_address(2, DROPS_FRAME), 32'h0000_FFFF, ALL_BITS, "DROPS_FRAME saturated");
+    check_channel_counts(2, 0, -1, 32'd0, 32'h0000_FFFF);
   endtask
 
   // drops: every drop counter, stray chips, and recovery after a queue drop
