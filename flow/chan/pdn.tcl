@@ -4,14 +4,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# M6 strap pairs
+# The corridor holds no M6, so the M5 straps alone carry the supply across it. A strap pair is
+# kept just outside each of its edges, six pitches apart, because that bridge sets the drop.
+set strap_width 0.288
+set strap_spacing 0.096
+set pair_height [expr {2 * $strap_width + $strap_spacing}]
+set corridor_clearance 0.1
+set m6_pitch [expr {0.064 * ceil(($corridor_top - $corridor_bottom + $pair_height + 2 * $corridor_clearance) / 6 / 0.064)}]
+set edge_gap [expr {(6 * $m6_pitch - ($corridor_top - $corridor_bottom) - $pair_height) / 2}]
+set first_centre [expr {$corridor_bottom - $edge_gap - $pair_height + $strap_width / 2}]
+set m6_offset [expr {fmod($first_centre - [lindex $core 1], $m6_pitch)}]
+puts [format "grid: M6 pitch %.3f um, offset %.3f um, %.3f um clear of the corridor" $m6_pitch $m6_offset $edge_gap]
+
 # standard cells: M1 and M2 rails under M5 and M6 straps; the M6 straps are the partition's supply pins
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.184 -offset 1.296
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.184 -offset 1.296
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# the stacks down to the rails keep to three cuts across, so that most of the M3 under a strap stays free
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: their M4 supply bars meet the M5 straps that cross them
