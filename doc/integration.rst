@@ -124,8 +124,8 @@ Supply
 ~~~~~~
 
 ``VDD`` and ``VSS`` are the partition's M6 straps, 0.288 um wide at a
-pitch of 5.4 um for each net. No strap lies inside the corridor, and the
-final layout has 12 ``VDD`` and 11 ``VSS`` straps. The level above must
+pitch of 5.824 um for each net. No strap lies inside the corridor, and the
+final layout has 12 straps of each net. The level above must
 cross them with straps on M7 and join them through V6 cuts at a pitch of
 0.34 um. The partition takes 1.0% of the 2.5% IR drop limit, and the level
 above may take no more than the remaining 1.5%.

@@ -706,19 +706,24 @@ through their M6 supply pins.
    =========  =====  ==============================  ==========  ==========
    partition  M1     rails along the rows            0.018       row
    partition  M2     rails along the rows            0.018       row
-   partition  M5     vertical straps                 0.12        5.184
-   partition  M6     horizontal straps, supply pins  0.288       5.4
+   partition  M5     vertical straps                 0.216       5.184
+   partition  M6     horizontal straps, supply pins  0.288       5.824
    top        M1     rails along the band's rows     0.018       row
    top        M2     rails along the band's rows     0.018       row
-   top        M7     vertical straps, supply pins    0.544       10.8
+   top        M7     vertical strap pairs            0.544       10.985
    =========  =====  ==============================  ==========  ==========
 
 In the partition the rails join the M5 straps, and the M5 straps join the
 M6 straps. The SRAMs' M4 supply bars meet the M5 straps that cross them.
 No M6 strap or via to M6 is drawn inside the corridor, so the supply pins
 are the M6 straps above and below it, and the M5 straps carry the supply
-across it. At the top the band's rails tie straight to the M7 straps,
-which run over the whole die and join the partitions' M6 straps through
+across it. The M6 pitch is derived from the corridor, so that a pair of
+straps stands 0.112 um clear of each of its edges and the M5 straps cross
+34.66 um on both nets. At the top the band's rails tie straight to the M7
+straps, which come in pairs at the column pitch divided by 14 (153.792 /
+14 = 10.985 um), one pair on every partition's centre line, so that all
+eight partitions see the same grid. The M7 straps
+run over the whole die and join the partitions' M6 straps through
 V6 cuts at a pitch of 0.34 um, because the default via arrays stand closer
 than the design rules allow.
 
@@ -728,21 +733,22 @@ top's straps, so the limit is shared between the levels.
 
 .. table:: Static IR drop on each of VDD and VSS
 
-   =========  ======  ==================================
-   level      limit   last figure
-   =========  ======  ==================================
-   partition  1.0%    not yet measured
-   top        1.5%    0.44%, estimate, band current only
-   total      2.5%
-   =========  ======  ==================================
+   =========  ======  ======  ======  ==============================
+   level      limit   VDD     VSS     run
+   =========  ======  ======  ======  ==============================
+   partition  1.0%    0.66%   0.69%   power and drop checks, ir_grid
+   top        1.5%    0.65%   0.85%   power and drop checks, ir_grid
+   total      2.5%    1.31%   1.54%
+   =========  ======  ======  ======  ==============================
 
 The analysis takes 3 mW for each ``fakeram_256x64`` and 2 mW for each
-``fakeregfile_128x64``, 11 mW of macro power in each partition, and every
-figure built on them is an estimate. The top's 0.44% comes from an early
-sign-off run of the power and drop checks on the top, with 5.66 mW in the
-band and no power counted in the partitions, so it leaves out the
-partitions' current through the M7 straps. The partition's figure is not
-yet measured, because the activity run on its netlist did not build.
+``fakeregfile_128x64`` on top of their Liberty power, and counts each
+partition at its own run's 32.7 mW, so every figure is an estimate. At the
+top, a partition's current is drawn from one point on each of its M6
+straps, on its centre line, which is why the M7 pairs sit on those lines.
+With the first grids the drop was 1.18% and 1.37% in the partition and
+2.28% and 2.30% at the top; the run record ``ir_grid`` gives the cause and
+the fix.
 
 Resets
 ------

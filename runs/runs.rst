@@ -88,3 +88,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0
      - core 13,554 um2
      - chan_signoff_first
+   * - grids strengthened
+     - partition, top
+     - power and drop checks
+     - +41.0 / +89.7
+     - 0
+     - +9.0 / +11.9
+     - 0
+     - 0
+     - as above
+     - ir_grid
