@@ -255,3 +255,79 @@ Further cases
      - A frame has floor(128 / C) mini-slots; the rest of the codes are
        unused.
      - model test; ``unused_codes``
+
+Results
+-------
+
+Each covering test or run was made on the design at RTL freeze. Testbench
+runs are those of the sign-off command's bench check, which passed all
+twelve at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - ID
+     - Result
+     - Run
+   * - R1
+     - Frame latency 22,167 cycles at K = 16, C = 32, 128-QAM, eight
+       channels in step, against 25,000.
+     - ``workload``
+   * - R2
+     - Every packet's channel number checked for two identical channels;
+       pass.
+     - ``same_config``
+   * - R3
+     - The read scheduler's assertion fired at LANES = 24, C = 2, K = 13
+       and never at 12; ``c2k13`` passes.
+     - ``c2k13``; smoke run at 24 lanes
+   * - R4, P1, P2, S4, S6, S13
+     - No access created or repeated after 48 ``rst_n`` pulses and 40
+       ``hresetn`` pulses at many phases; a transfer in the first cycle
+       after ``hresetn`` waits and completes; after ``rst_n`` both ERROR
+       and OKAY occur with matching effect.
+     - ``core_reset``, ``fabric_reset``, ``first_cycle``
+   * - R5, P4
+     - Every word checked under random ``mac_ready`` and 12% ready;
+       246 round-robin grants judged.
+     - ``backpressure``
+   * - R6
+     - Counter invalid after ``rst_n`` until reloaded; later frames decode
+       with the reloaded numbers.
+     - ``core_reset``
+   * - R7, S10
+     - First frame decodes after ``mac_ready`` returns, second dropped and
+       counted in DROPS_RING.
+     - ``ready_low``
+   * - R8
+     - Chip macros in MY, R0, R0, pin columns facing 18.6 um channels;
+       floorplan check passes 31 items.
+     - ``make check-floorplan-chan``
+   * - R9
+     - Die 613.008 by 246.240 um, derived from the 142.992 um partition
+       with 10.8 um channels and 4.32 um margins.
+     - top floorplan
+   * - R10
+     - Port registers on the common tree within +4.6 and -1.8 ps of the
+       mean arrival; the sign-off clocks check passes.
+     - top clock tree; top sign-off
+   * - R11, P5, S7
+     - Zero correlation of every pair of the 128 codes; unused codes give
+       no packet; metric spread bounds reached and never passed.
+     - model tests (192 pass)
+   * - S3
+     - The worked QPSK case releases x1 = 1; QPSK at four times its usual
+       gain decodes correctly.
+     - model test; ``modulations``
+   * - S5
+     - The first pass waits for a frame's last word; no row in the buffer
+       was read in smoke runs at 20 lanes with 94 forced writes.
+     - ``c2k13``; smoke runs at 20 lanes
+   * - S11, S12, S14, P3
+     - Drop rules, settings captured at ``frame_start`` and register races
+       outside their order-free windows; pass.
+     - ``registers``, ``drops``, ``unused_codes``
+   * - S1, S2, S8, S9, S15, S16
+     - Stated in the specification; figures in the README's table.
+     - sign-off runs of both levels
