@@ -68,8 +68,16 @@ module chan_chip_store (
 
   assign read_data = run_q ? ram_data : held_data;
 
+  // the checks start once a reset has acted, since the state before it is arbitrary
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n)
       assert ((read_enable & write_enable) == 3'd0) else $error("chip macro read and written in one cycle");
   end
 

@@ -51,14 +51,22 @@ module chan_frame_queue #(
       entries[tail] <= push_record;
   end
 
+  // the checks start once a reset has acted, since the state before it is arbitrary
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && push && !pop)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && push && !pop)
       assert (count != 3'd4) else $error("frame queue overflow");
-    if (rst_n && pop)
+    if (reset_seen && rst_n && pop)
       assert (count != 3'd0) else $error("frame queue underflow");
-    if (rst_n)
+    if (reset_seen && rst_n)
       assert (waiting >= count && waiting <= 3'd4) else $error("frame queue holds %0d records for %0d waiting frames", count, waiting);
-    if (rst_n && start)
+    if (reset_seen && rst_n && start)
       assert (waiting != 3'd0) else $error("frame started with none waiting");
   end
 

@@ -296,8 +296,16 @@ module chan_sequencer #(
     end
   end
 
+  // the checks start once a reset has acted, since the state before it is arbitrary
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && allocate)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && allocate)
       assert (phase_count < 3'd4) else $error("chip macro %0d given a fifth stream in one pass", stage_macro);
   end
 

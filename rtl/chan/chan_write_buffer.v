@@ -80,8 +80,16 @@ module chan_write_buffer (
     end
   end
 
+  // the checks start once a reset has acted, since the state before it is arbitrary
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && push && !pop)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && push && !pop)
       assert (count != 2'd2) else $error("chip write buffer overflow");
   end
 
