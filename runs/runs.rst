@@ -98,3 +98,23 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0
      - as above
      - ir_grid
+   * - first full sign-off pass
+     - partition
+     - sign-off, PASS
+     - +41.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - core 13,554 um2
+     - signoff_first_pass
+   * - first full sign-off pass
+     - top
+     - sign-off, FAIL
+     - +93.6
+     - 0
+     - +10.4
+     - 0
+     - 11,311 markers, 16 router
+     - die 150,947 um2
+     - signoff_first_pass
