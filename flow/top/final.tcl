@@ -29,3 +29,13 @@ report_checks -path_delay min -corner ff -group_path_count 10 > $::env(FLOW_REPO
 report_clock_skew -include_internal_latency -digits 1 > $::env(FLOW_REPORTS)/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/final_limits.rpt
 report_design_area > $::env(FLOW_REPORTS)/final_area.rpt
+
+# scan_en against its limits, which the case analysis of both modes hides from the checks above
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable scan_limits { report_check_types -max_slew -max_capacitance -violators }
+set handle [open $::env(FLOW_REPORTS)/final_scan_limits.rpt w]
+puts $handle $scan_limits
+close $handle
+if {[string match *VIOLATED* $scan_limits]} {
+  error "final: scan_en misses its slew or load limit; see final_scan_limits.rpt"
+}

@@ -21,8 +21,9 @@ add_pdn_stripe -grid band -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid band -layer M7 -width $strap_width -spacing $pair_spacing -pitch $pair_pitch \
   -offset $pair_offset -extend_to_boundary
 add_pdn_connect -grid band -layers {M1 M2}
-# the band's stacks keep to four cuts across, since full-width ones under each pair blocked M3
-add_pdn_connect -grid band -layers {M2 M7} -max_columns 4
+# The band's stacks keep to four cuts across, since full-width ones under each pair blocked M3.
+# Their V6 cuts take the partitions' wider pitch, because the default one breaks the deck's V6 spacing.
+add_pdn_connect -grid band -layers {M2 M7} -max_columns 4 -cut_pitch {0.34 0.08}
 
 # partitions, whose M6 supply straps join the M7 straps above them
 # the V6 cuts get a pitch of their own, since at the default one they stand closer than the deck

@@ -11,14 +11,24 @@ flow_set_rc
 flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement, then the chains by location and a tree for scan_en, which the functional
-# case analysis hides from repair, then placement again from there
+# first placement, then the chains by location, and placement again from there, in which
+# scan_en is held back from the placer's buffering
 global_placement -density $place_density
 set stitched [top_scan_stitch $scan_pairs $scan_exclude $scan_chains $scan_strip $::env(FLOW_REPORTS)/scan_chains.txt]
 puts "scan: $stitched flops stitched"
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -incremental -density $place_density
+unset_dont_touch [get_nets scan_en]
+
+# A tree for scan_en, which the functional case analysis hides from repair. It is built on the
+# flops' final places, because timing-driven placement can carry a flop far from its group.
 set levels [scan_enable_tree scan_en $scan_enable_cell $scan_enable_fanout $scan_enable_group]
 puts "scan: scan_en tree of $levels levels"
-global_placement -timing_driven -incremental -density $place_density
+
+# The tree is kept as built, because repair sees scan_en only as a constant in both modes and
+# resized and merged its buffers until the SE pins missed their slew. The port's own net stays open.
+set_dont_touch [get_cells scan_en_tree_*]
+set_dont_touch [get_nets scan_en_tree_*]
 
 # repair in the band, with a buffer at every port
 estimate_parasitics -placement
