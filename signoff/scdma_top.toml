@@ -84,7 +84,7 @@ output_ns = [0.0, 1.2]
 # the hardened partition, placed eight times, with the views of its own flow
 [[macro]]
 name = "scdma_chan"
-lef = "$chan/scdma_chan.lef"
+lef = "$top/scdma_chan.lef"
 gds = "$chan/6_final.gds"
 lib = { slow = "$chan/views/scdma_chan_ss.lib", typical = "$chan/views/scdma_chan_tt.lib", fast = "$chan/views/scdma_chan_ff.lib" }
 
