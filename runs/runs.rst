@@ -118,3 +118,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 11,311 markers, 16 router
      - die 150,947 um2
      - signoff_first_pass
+   * - second top sign-off
+     - top
+     - sign-off, DRC open
+     - +104.4
+     - 0
+     - +6.5
+     - 0
+     - 2,529 markers (M4.W.3), 0 router
+     - die 150,947 um2
+     - signoff_first_pass

@@ -17,17 +17,17 @@ scdma_chan,wire_length_um,141656
 scdma_top,bench_despread_cycles,21888
 scdma_top,bench_frame_latency_cycles,22167
 scdma_top,bench_lanes,12
-scdma_top,cell_area_um2,2073.93
+scdma_top,cell_area_um2,2129.86
 scdma_top,core_area_um2,18276.1
 scdma_top,despread_lane_cycles,262656
 scdma_top,die_area_um2,150947
 scdma_top,excepted_endpoints,320
 scdma_top,exceptions,14
-scdma_top,hold_slack_ns,0.010443
+scdma_top,hold_slack_ns,0.006534
 scdma_top,max_delays_ns,1
 scdma_top,period_ns,1
-scdma_top,power_mw,267.039
-scdma_top,setup_slack_ns,0.093575
+scdma_top,power_mw,267.398
+scdma_top,setup_slack_ns,0.10443
 scdma_top,synth_cells,9451
 scdma_top,timed_endpoints,13304
-scdma_top,wire_length_um,191953
+scdma_top,wire_length_um,191437

@@ -83,9 +83,47 @@ the upper row's pins.
    despread cycles x lanes               262,656
    ====================================  ====================
 
-The fixes to the scan_en tree, the clock pin wiring and the grid's via
-arrays are the next work; each miss stands in ``signoff/pending`` with its
-figure.
+Second top run
+--------------
+
+The scan_en tree is now built after the timing-driven placement and kept
+as built, the band's via stacks take the 0.34 um V6 pitch, and the top
+reads a copy of the partition's abstract without the obstruction that
+repeated the clock pin's own 24 nm M5 stub. The partition's whole run was
+repeated on its new RTL (SIGNOFF PASS, 28 checks). The top's second whole
+run (``signoff run signoff/scdma_top.toml --record``) then passed
+electrical, gatesim, routing and levels, which failed only on their stale
+pending rows, and left DRC open on one rule.
+
+::
+
+   OPEN  drc  fail rule/M4.W.3: 2529 of 'M4 vertical width may not be an even integer
+              multiple of its minimum width' at (137.48, 144.29) in scdma_top ...
+
+.. table:: Top, before and after
+
+   ================================  ===============  ===============
+   figure                            first run        second run
+   ================================  ===============  ===============
+   setup slack, SS                   +93.6 ps         +104.4 ps
+   hold slack, FF                    +10.4 ps         +6.5 ps
+   SE pins over the slew limit       103              0
+   router violations                 16               0
+   V6.S.1-2-3 markers                8,742            0
+   M4.W.3 markers                    2,569            2,529
+   gate-level runs passing           0 of 24          24 of 24
+   IR drop (estimate)                0.85%            0.85%
+   ================================  ===============  ===============
+
+Every M4.W.3 marker sits on a two-row M4-M5 via array where the
+partition's 0.216 um M5 straps cross the SRAMs' M4 supply bars; its
+216 by 96 nm M4 pad stands alone because the SRAMs have no layout, and 96
+nm is an even multiple of the 24 nm minimum width. The arrays came with
+the wider straps of the grid fix. The partition's own DRC samples 36 of its
+165 windows and did not reach them, so its PASS does not cover them.
+Single-row arrays there are the next change, followed by a rebuild and a
+whole run of both levels; the DRC deck sampled 310 of the top's 1,550
+windows.
 
 .. image:: pictures/top_final.png
    :width: 100%
