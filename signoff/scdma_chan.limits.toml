@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# outline at RTL freeze: 1.4:1 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14600

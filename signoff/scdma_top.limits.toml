@@ -71,3 +71,8 @@ max = 25000
 figure = "despread_lane_cycles"
 value = "bench_despread_cycles * bench_lanes"
 max = 267387
+
+# outline at RTL freeze: two rows of four partitions, channels of at most 12 um, the band between
+[[goal]]
+figure = "die_area_um2"
+max = 151000
