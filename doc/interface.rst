@@ -176,9 +176,10 @@ Contention
    ===============================================  ===============================================
    case                                             outcome
    ===============================================  ===============================================
-   chip write and stream read on one macro          the read goes first; the write waits in the
-                                                    two-word buffer, and a full buffer stalls the
-                                                    despread for one cycle
+   chip write and stream read on one macro          the read goes first and the write waits in
+                                                    the write buffer; a frame's last word, or a
+                                                    word that finds the buffer full, is written
+                                                    at once and stalls the despread for one cycle
    register write to FRAME_CONFIG during a frame    acts from the next ``frame_start``
    register write and ``frame_start`` together      the frame takes the old settings
    several channels with a packet at the arbiter    round robin from the channel after the last

@@ -80,15 +80,18 @@ They stay with the frame until its last packet has been sent, so a register
 write acts from the next frame on. A register write in the cycle of
 ``frame_start`` acts from the frame after that.
 
-Chip words wait in a write buffer of two entries, first in, first out, for
-a cycle in which no stream reads their macro. When a third word arrives
-with both entries full, the word at the head is written in that cycle
-regardless of the streams. A frame's last word is written at once in the
-same way, after any word ahead of it. The despread stalls in such a cycle
-only if a stream read of the same macro was due in it. A frame's record
-enters the queue at its last chip, and its first pass waits until its last
-word is in the ring, so no stream can read a row that is still in the
-buffer.
+Chip words wait in a write buffer, first in, first out, for a cycle in which
+no stream reads their macro. Up to 14 lanes a macro serves at most three
+streams (see Despread), so one despread cycle in four is free for writes on
+every macro. Words come at least four cycles apart, so each word is written
+before the next one arrives, and the buffer has one entry. From 15 lanes it
+has two, and when a third word arrives with both entries full, the word at
+the head is written in that cycle regardless of the streams. A frame's last
+word is written at once in the same way, after any word ahead of it. The
+despread stalls in such a cycle only if a stream read of the same macro was
+due in it. A frame's record enters the queue at its last chip, and its first
+pass waits until its last word is in the ring, so no stream can read a row
+that is still in the buffer.
 
 Slot ownership and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,6 +187,10 @@ every four cycles, so a macro can serve at most four streams, and a stream
 read can't be delayed. The worst case is ``C`` = 2 with a pass that spans two
 mini-slots. Up to 20 lanes no macro then serves more than four streams; from
 21 lanes some pass needs five. ``LANES`` is therefore limited to 12 to 20.
+Up to 14 lanes no macro serves more than three streams (worst at ``C`` = 2,
+``K`` = 7), and from 15 lanes a pass with ``C`` = 2 and ``K`` = 13 needs a
+fourth. The partition has stream registers for three read phases of each
+macro up to 14 lanes and for four from 15 lanes on.
 
 At the end of a pass the sums move to a holding register and drain to the
 decoder one symbol a cycle, in order. The next pass starts in the following

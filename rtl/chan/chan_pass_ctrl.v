@@ -1,4 +1,6 @@
-module chan_pass_ctrl (
+module chan_pass_ctrl #(
+  parameter PHASES = 4
+) (
   input             clk,
   input             rst_n,
   input             next_valid,
@@ -42,8 +44,8 @@ module chan_pass_ctrl (
   reg        pass_taken;
   reg        lane_valid;
   reg        lane_last;
-  reg [11:0] read_active;
-  reg [35:0] read_rows;
+  wire [11:0] read_active;
+  wire [35:0] read_rows;
   reg        counting;
   reg [31:0] cycle_count;
 
@@ -96,7 +98,6 @@ module chan_pass_ctrl (
       pass_last <= 1'b0;
       pass_taken <= 1'b0;
       lane_valid <= 1'b0;
-      read_active <= 12'd0;
       run_q <= 1'b0;
     end else begin
       run_q <= run;
@@ -108,10 +109,8 @@ module chan_pass_ctrl (
         pass_first <= pass_last;
         pass_select <= pass_cycle == 7'd125;
         pass_last <= pass_select;
-        if (at_121) begin
+        if (at_121)
           pass_taken <= next_valid;
-          read_active <= next_valid ? next_stream_active : 12'd0;
-        end
         if (at_127) begin
           lane_valid <= pass_taken;
           pass_taken <= 1'b0;
@@ -120,9 +119,37 @@ module chan_pass_ctrl (
     end
   end
 
+  // read schedule of the next pass, for the streams that the lane count needs
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 12; slot = slot + 1) begin : slots
+      if (slot % 4 < PHASES) begin : used
+        reg       slot_active;
+        reg [2:0] slot_row;
+
+        always @(posedge clk) begin
+          if (!rst_n)
+            slot_active <= 1'b0;
+          else if (run && at_121)
+            slot_active <= next_valid && next_stream_active[slot];
+        end
+
+        always @(posedge clk) begin
+          if (run && at_121)
+            slot_row <= next_stream_row[3 * slot +: 3];
+        end
+
+        assign read_active[slot] = slot_active;
+        assign read_rows[3 * slot +: 3] = slot_row;
+      end else begin : unused
+        assign read_active[slot] = 1'b0;
+        assign read_rows[3 * slot +: 3] = 3'd0;
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    if (run && at_121)
-      read_rows <= next_stream_row;
     if (run && at_127) begin
       lane_first <= next_first;
       lane_last <= next_last;

@@ -1,5 +1,6 @@
 module chan_sequencer #(
-  parameter LANES = 16
+  parameter LANES = 16,
+  parameter PHASES = 4
 ) (
   input                    clk,
   input                    rst_n,
@@ -12,8 +13,8 @@ module chan_sequencer #(
   output reg [LANES*4-1:0] next_select,
   output reg [LANES*7-1:0] next_code,
   output reg [LANES-1:0]   next_zero,
-  output reg [11:0]        next_stream_active,
-  output reg [35:0]        next_stream_row,
+  output     [11:0]        next_stream_active,
+  output     [35:0]        next_stream_row,
   output reg               next_first,
   output reg               next_last,
   output reg [15:0]        next_number,
@@ -253,11 +254,9 @@ module chan_sequencer #(
     if (!rst_n) begin
       map_valid <= 16'd0;
       phase_counts <= 9'd0;
-      next_stream_active <= 12'd0;
     end else if (start_pass) begin
       map_valid <= 16'd0;
       phase_counts <= 9'd0;
-      next_stream_active <= 12'd0;
     end else if (allocate) begin
       map_valid[stage_interval] <= 1'b1;
       case (stage_macro)
@@ -265,9 +264,38 @@ module chan_sequencer #(
         2'd1:    phase_counts[5:3] <= phase_count + 3'd1;
         default: phase_counts[8:6] <= phase_count + 3'd1;
       endcase
-      next_stream_active[stream] <= 1'b1;
     end
   end
+
+  // stream 4m + p exists only for the read phases p that the lane count needs
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 12; slot = slot + 1) begin : slots
+      if (slot % 4 < PHASES) begin : used
+        reg       slot_active;
+        reg [2:0] slot_row;
+
+        always @(posedge clk) begin
+          if (!rst_n || start_pass)
+            slot_active <= 1'b0;
+          else if (allocate && stream == slot)
+            slot_active <= 1'b1;
+        end
+
+        always @(posedge clk) begin
+          if (allocate && stream == slot)
+            slot_row <= stage_row;
+        end
+
+        assign next_stream_active[slot] = slot_active;
+        assign next_stream_row[3 * slot +: 3] = slot_row;
+      end else begin : unused
+        assign next_stream_active[slot] = 1'b0;
+        assign next_stream_row[3 * slot +: 3] = 3'd0;
+      end
+    end
+  endgenerate
 
   // one compare per entry, because a part-select write at a variable base is
   // lowered to a negative shift that simulates as zero above entry 0
@@ -277,10 +305,6 @@ module chan_sequencer #(
     for (entry = 0; entry < 16; entry = entry + 1) begin
       if (allocate && stage_interval == entry[3:0])
         map_phase[2 * entry +: 2] <= phase;
-    end
-    for (entry = 0; entry < 12; entry = entry + 1) begin
-      if (allocate && stream == entry[3:0])
-        next_stream_row[3 * entry +: 3] <= stage_row;
     end
   end
 
@@ -306,7 +330,7 @@ module chan_sequencer #(
 
   always @(posedge clk) begin
     if (reset_seen && rst_n && allocate)
-      assert (phase_count < 3'd4) else $error("chip macro %0d given a fifth stream in one pass", stage_macro);
+      assert (phase_count < PHASES) else $error("chip macro %0d given stream %0d of %0d in one pass", stage_macro, phase_count + 1, PHASES);
   end
 
   // pass record

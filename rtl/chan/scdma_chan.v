@@ -26,6 +26,11 @@ module scdma_chan #(
   output [1:0]  scan_out
 );
 
+  // read phases a chip macro needs in one pass. from 15 lanes on, a pass with
+  // C = 2 over a mini-slot boundary (K = 13) puts four intervals on one macro
+  localparam integer PHASES = LANES >= 15 ? 4 : 3;
+  localparam integer BUFFER_DEPTH = PHASES == 4 ? 2 : 1;
+
   // scan chains are stitched in the layout flow
   assign scan_out = 2'b00;
 
@@ -153,7 +158,9 @@ module scdma_chan #(
   wire        head_forced;
   wire        final_pending;
 
-  chan_write_buffer u_write_buffer (
+  chan_write_buffer #(
+    .DEPTH (BUFFER_DEPTH)
+  ) u_write_buffer (
     .clk           (clk),
     .rst_n         (rst_n_q),
     .push          (word_push),
@@ -205,7 +212,8 @@ module scdma_chan #(
   wire [3:0]           next_intervals;
 
   chan_sequencer #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .PHASES (PHASES)
   ) u_sequencer (
     .clk                (clk),
     .rst_n              (rst_n_q),
@@ -245,7 +253,9 @@ module scdma_chan #(
   wire [7:0]   lane_gain;
   wire [5:0]   lane_codes;
 
-  chan_pass_ctrl u_pass_ctrl (
+  chan_pass_ctrl #(
+    .PHASES (PHASES)
+  ) u_pass_ctrl (
     .clk                (clk),
     .rst_n              (rst_n_q),
     .next_valid         (next_valid),
@@ -314,7 +324,9 @@ module scdma_chan #(
 
   wire [191:0] chips;
 
-  chan_streams u_streams (
+  chan_streams #(
+    .PHASES (PHASES)
+  ) u_streams (
     .clk       (despread_clk),
     .cycle     (cycle),
     .read_data (read_data),
