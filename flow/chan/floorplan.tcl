@@ -44,10 +44,15 @@ set c [expr {4.0 * $m * $m - $core_target}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set height [expr {round($height / $die_step_y) * $die_step_y}]
 set width [expr {round($a * $height / $grid_x) * $grid_x}]
-set core [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
 puts [format "outline: cells %.1f um2, scan swap %.1f, macros %.1f, needed %.1f, core target %.1f" \
   $cell_area $scan_area $macro_area $needed $core_target]
-puts [format "outline: die %.3f x %.3f um, aspect %.4f" $width $height [expr {$width / $height}]]
+puts [format "outline: derived die %.3f x %.3f um, aspect %.4f" $width $height [expr {$width / $height}]]
+
+# the outline is frozen, so the derived one is only reported beside it
+lassign $frozen_die width height
+set core [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+puts [format "outline: frozen die %.3f x %.3f um, %.1f um2, utilization %.1f%% of the core" $width $height \
+  [expr {$width * $height}] [expr {100.0 * $needed / (($width - 2 * $m) * ($height - 2 * $m))}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site asap7sc7p5t
 source $::env(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -1,6 +1,8 @@
 # outline
 set outline_utilization 0.54
 set outline_aspect 1.4
+# frozen outline, derived by the rule above from the synthesis of the 12-lane RTL
+set frozen_die {141.264 100.980}
 # clock tree, hold and repair buffers on top of the synthesized cells and the scan swap
 set outline_growth 0.10
 set core_margin 2.16
