@@ -28,8 +28,59 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply bars meet the M5 straps that cross them
+# SRAMs: their M4 supply bars meet the M5 straps that cross them, by one row of cuts
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# The grid generator gives these vias an M4 pad as tall as the bar, 96 nm or four times the
+# minimum width, which the deck forbids (M4.W.3) since the SRAMs have no layout for the pad to
+# merge with. Each via over a bar is replaced by a copy whose M4 pad is only as tall as its cuts.
+proc cut_height {via} {
+  set top 0
+  foreach shape [$via getBoxes] {
+    if {[[$shape getTechLayer] getType] eq "CUT"} { set top [expr {max($top, [$shape yMax])}] }
+  }
+  return $top
+}
+
+proc trim_bar_vias {} {
+  set block [ord::get_db_block]
+  set copies {}
+  set count 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        set via [$box getBlockVia]
+        if {[[$via getBottomLayer] getName] ne "M4"} continue
+        set half [cut_height $via]
+        set pad [lindex [lmap shape [$via getBoxes] {
+          expr {[[$shape getTechLayer] getName] eq "M4" ? $shape : [continue]}
+        }] 0]
+        if {[$pad getDY] <= 2 * $half} continue
+        set name [$via getName]_cut_pad
+        if {![dict exists $copies $name]} {
+          set copy [odb::dbVia_create $block $name]
+          foreach shape [$via getBoxes] {
+            if {$shape eq $pad} {
+              odb::dbBox_create $copy [$shape getTechLayer] [$shape xMin] [expr {-$half}] [$shape xMax] $half
+            } else {
+              odb::dbBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+          }
+          dict set copies $name $copy
+        }
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire [dict get $copies $name] $x $y $type
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+puts "grid: [trim_bar_vias] vias over SRAM supply bars given pads as tall as their cuts"
