@@ -80,8 +80,8 @@ CHAN_RTL = $(CHAN_RTL_FILES) $(wildcard $(addsuffix /*,$(CHAN_INC)))
 chan_env = FLOW_TOP=$(CHAN_TOP) FLOW_OUT=$(CHAN) FLOW_REPORTS=$(CHAN)/reports FLOW_SDC=$(CHAN_SDC) \
   FLOW_SDC_SHIFT=$(CHAN_SDC_SHIFT) FLOW_CORNERS="ss ff"
 
-.PHONY: synth-chan floorplan-chan place-chan cts-chan groute-chan route-chan final-chan views-chan \
-  picture-chan check-floorplan-chan early-chan equiv-chan ci-chan clean-chan
+.PHONY: synth-chan floorplan-chan place-chan cts-chan groute-chan route-chan eco-chan final-chan views-chan \
+  picture-chan check-floorplan-chan via-arrays-chan early-chan equiv-chan ci-chan clean-chan
 
 synth-chan: $(CHAN)/synth/$(CHAN_TOP).v
 floorplan-chan: $(CHAN)/1_floorplan.odb
@@ -89,6 +89,7 @@ place-chan: $(CHAN)/2_place.odb picture-chan
 cts-chan: $(CHAN)/3_cts.odb
 groute-chan: $(CHAN)/4_groute.odb
 route-chan: $(CHAN)/5_route.odb
+eco-chan: $(CHAN)/5_1_eco.odb
 final-chan: $(CHAN)/6_final.odb $(CHAN)/6_final.gds views-chan $(CHAN)/reports/6_final.png
 
 # the CI part: through global placement, with its checks
@@ -130,7 +131,8 @@ $(eval $(call chan_stage,2_place,$(CHAN)/1_floorplan.odb,place,,FLOW_DB_IN=$(CHA
 $(eval $(call chan_stage,3_cts,$(CHAN)/2_place.odb,cts,,FLOW_DB_IN=$(CHAN)/2_place.odb))
 $(eval $(call chan_stage,4_groute,$(CHAN)/3_cts.odb,groute,,FLOW_DB_IN=$(CHAN)/3_cts.odb))
 $(eval $(call chan_stage,5_route,$(CHAN)/4_groute.odb,route,,FLOW_DB_IN=$(CHAN)/4_groute.odb))
-$(eval $(call chan_stage,6_final,$(CHAN)/5_route.odb,final,,FLOW_DB_IN=$(CHAN)/5_route.odb))
+$(eval $(call chan_stage,5_1_eco,$(CHAN)/5_route.odb,eco,flow/common/eco.tcl,FLOW_DB_IN=$(CHAN)/5_route.odb))
+$(eval $(call chan_stage,6_final,$(CHAN)/5_1_eco.odb,final,,FLOW_DB_IN=$(CHAN)/5_1_eco.odb))
 
 # pictures and the GDS by the open tools
 picture-chan: $(CHAN)/reports/2_place.png
@@ -174,6 +176,14 @@ check-floorplan-chan: $(CHAN)/2_place.odb scripts/check_floorplan.tcl
 	  { grep -E "^FAIL|ERROR|Error" $(CHAN)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(CHAN)/logs/check_floorplan.log
 
+# supply via arrays from M4 to M5 in the grid, by rows and columns of cuts
+VIA_DB ?= $(CHAN)/1_floorplan.odb
+via-arrays-chan: $(VIA_DB) scripts/via_arrays.tcl
+	@$(chan_env) FLOW_DB_IN=$(VIA_DB) VIA_BOTTOM=M4 \
+	  $(call PNR_RUN,scripts/via_arrays.tcl,$(CHAN)/logs/via_arrays.log) > /dev/null || \
+	  { grep -E "ERROR|Error" $(CHAN)/logs/via_arrays.log | tail -5; exit 1; }
+	@sed -n '/^via arrays/,$$p' $(CHAN)/logs/via_arrays.log | grep -v "^The run ends"
+
 early-chan: $(CHAN)/2_place.odb
 	signoff run signoff/$(CHAN_TOP).toml --early $(CHAN)/2_place.def
 
@@ -191,5 +201,6 @@ equiv-chan: $(CHAN)/2_place.odb
 	@cd $(CHAN_EQUIV) && $(call EQUIV_RUN,job.yaml) > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }
 	@tail -1 $(CHAN_EQUIV)/equiv.out
 
+-include flow/handoff.mk
 -include flow/top/top.mk
 -include scripts/checks.mk

@@ -22,6 +22,7 @@ set strap_offset 2.0
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set top_layer M7
 
 # scan, with the top's core chain and fabric chain in port bits 16 and 17
 set scan_pairs {

@@ -26,13 +26,14 @@ top_env = FLOW_TOP=$(TOP_TOP) FLOW_OUT=$(TOP) FLOW_REPORTS=$(TOP)/reports FLOW_S
   FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT) FLOW_CORNERS="ss ff" FLOW_LEFS="$(LEFS) $(CHAN_LEF)" \
   FLOW_LIBS_SS="$(LIBS_SS) $(CHAN_LIB_SS)" FLOW_LIBS_FF="$(LIBS_FF) $(CHAN_LIB_FF)" FLOW_DONT_USE="$(TOP_DONT_USE)"
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top flat-timing picture-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top flat-timing picture-top
 
 synth-top: $(TOP)/synth/$(TOP_TOP).v
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/2_place.odb picture-top
 cts-top: $(TOP)/3_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_1_eco.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/6_final.png
 flat-timing: $(TOP)/reports/flat_timing.rpt
 
@@ -69,7 +70,8 @@ $(eval $(call top_stage,1_floorplan,$(TOP)/synth/$(TOP_TOP).v,floorplan,flow/top
 $(eval $(call top_stage,2_place,$(TOP)/1_floorplan.odb,place,flow/top/scan.tcl,FLOW_DB_IN=$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_cts,$(TOP)/2_place.odb,cts,,FLOW_DB_IN=$(TOP)/2_place.odb))
 $(eval $(call top_stage,5_route,$(TOP)/3_cts.odb,route,,FLOW_DB_IN=$(TOP)/3_cts.odb))
-$(eval $(call top_stage,6_final,$(TOP)/5_route.odb,final,,FLOW_DB_IN=$(TOP)/5_route.odb))
+$(eval $(call top_stage,5_1_eco,$(TOP)/5_route.odb,eco,flow/common/eco.tcl,FLOW_DB_IN=$(TOP)/5_route.odb))
+$(eval $(call top_stage,6_final,$(TOP)/5_1_eco.odb,final,,FLOW_DB_IN=$(TOP)/5_1_eco.odb))
 
 picture-top: $(TOP)/reports/2_place.png
 

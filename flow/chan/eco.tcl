@@ -1,0 +1,2 @@
+set ::env(FLOW_SETTINGS) flow/chan/settings.tcl
+source flow/common/eco.tcl
