@@ -176,6 +176,48 @@ foreach {patterns start end} [list {chip_* frame_* reg_* rst_n scan_*} $pin_corn
 }
 check_pin_spacing $pin_layer_spacing
 
+# A wire that jogs at a pin stands too close to the top's wire that lands on it, so each pin's
+# wire leaves it straight into the die: near the edge the pin layers are kept free of wires but
+# for a lane over each of their pins, one wire wide with the spacing of wide metal on either side.
+proc pin_exit_lanes {layer_name depth spacing} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set lanes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        lappend lanes [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+      }
+    }
+  }
+  set x [[$block getDieArea] xMin]
+  set count 0
+  foreach lane [lsort -integer -index 0 $lanes] {
+    lassign $lane low high
+    if {$low > $x} {
+      odb::dbObstruction_create $block $layer $x 0 $low $depth
+      incr count
+    }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x < [[$block getDieArea] xMax]} {
+    odb::dbObstruction_create $block $layer $x 0 [[$block getDieArea] xMax] $depth
+    incr count
+  }
+  return [list [llength $lanes] $count]
+}
+foreach layer_name $pin_layers {
+  lassign [pin_exit_lanes $layer_name [expr {round($pin_exit_depth * $dbu)}] \
+    [expr {round($pin_exit_spacing * $dbu)}]] lanes blocks
+  puts "pins: $lanes exit lanes on $layer_name, $blocks blockages $pin_exit_depth um deep between them"
+}
+# the layers between and beside them are closed there, so that no via sits at a pin
+foreach layer_name $pin_exit_closed_layers {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] 0 0 \
+    [expr {round($width * $dbu)}] [expr {round($pin_exit_depth * $dbu)}]
+}
+
 # taps, with rows cut back by the macro halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -28,6 +28,11 @@ set pin_corner_avoidance 6.0
 # layers stand over 0.25 um apart, with at least two free M5 tracks between them
 set pin_pair_pitch 0.576
 set pin_layer_spacing 0.096
+# depth from the edge within which a pin's wire runs straight
+set pin_exit_depth 0.4
+# M3 and M5 want 72 nm beside a shape wider than 24 nm, as the blockages are
+set pin_exit_spacing 0.072
+set pin_exit_closed_layers {M2 M4 M6}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
