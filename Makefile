@@ -59,7 +59,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
-	$(MAKE) final-chan final-top
+	$(MAKE) final-chan final-top handoff
 	status=0; \
 	signoff run signoff/scdma_chan.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/scdma_top.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -201,6 +201,6 @@ equiv-chan: $(CHAN)/2_place.odb
 	@cd $(CHAN_EQUIV) && $(call EQUIV_RUN,job.yaml) > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }
 	@tail -1 $(CHAN_EQUIV)/equiv.out
 
--include flow/handoff.mk
+include flow/handoff.mk
 -include flow/top/top.mk
 -include scripts/checks.mk

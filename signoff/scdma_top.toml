@@ -4,6 +4,7 @@ design = "designs/scdma_top.json"
 [vars]
 top = "build/top"
 chan = "build/chan"
+handoff = "build/handoff/scdma_chan"
 
 [files]
 synth = "$top/synth/scdma_top.v"
@@ -81,12 +82,12 @@ name = ["hreadyout", "hrdata", "hresp"]
 modes = ["shift"]
 output_ns = [0.0, 1.2]
 
-# the hardened partition, placed eight times, with the views of its own flow
+# the hardened partition, placed eight times, with its hand-off views, which the top reads too
 [[macro]]
 name = "scdma_chan"
-lef = "$top/scdma_chan.lef"
-gds = "$chan/6_final.gds"
-lib = { slow = "$chan/views/scdma_chan_ss.lib", typical = "$chan/views/scdma_chan_tt.lib", fast = "$chan/views/scdma_chan_ff.lib" }
+lef = "$handoff/scdma_chan.lef"
+gds = "$handoff/scdma_chan.gds"
+lib = { slow = "$handoff/scdma_chan_ss.lib", typical = "$handoff/scdma_chan_tt.lib", fast = "$handoff/scdma_chan_ff.lib" }
 
 # the SRAMs inside it, with models of their own because the kit's don't match their pins
 [[macro]]

@@ -14,7 +14,7 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_
 # the partition's views from its own flow
 CHAN_ABSTRACT ?= $(CHAN)/$(CHAN_TOP).lef
 # the abstract as the top reads it, without obstructions that repeat a pin's own shape
-CHAN_LEF := $(TOP)/$(CHAN_TOP).lef
+CHAN_LEF ?= $(TOP)/$(CHAN_TOP).lef
 CHAN_GDS ?= $(CHAN)/6_final.gds
 CHAN_NETLIST ?= $(CHAN)/6_final.v
 CHAN_LIB_SS ?= $(CHAN)/views/$(CHAN_TOP)_ss.lib
@@ -54,7 +54,7 @@ $(TOP)/synth/$(TOP_TOP).v: $(TOP)/synth.stamp
 # layout stages, each from the database of the one before; the stamp waits for that database, or
 # it would hold the old one's content and the next make would run the stage again
 define top_stage
-$(TOP)/$(1).stamp: FORCE $(2) $(CHAN_LEF)
+$(TOP)/$(1).stamp: FORCE $(2) $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF)
 	@$(STAMP) $$@ $(2) flow/top/$(3).tcl $(TOP_FLOW) $(COMMON_TCL) $(TOP_SDC) $(TOP_SDC_SHIFT) \
 	  $(CHAN_LEF) $(CHAN_LIB_SS) $(CHAN_LIB_FF) $(4)
 
@@ -104,6 +104,6 @@ $(TOP)/reports/flat_timing.rpt: $(TOP)/reports/flat_func.rpt $(TOP)/reports/flat
 	  cat $(TOP)/reports/flat_ports_func.rpt $(TOP)/reports/flat_ports_shift.rpt; } > $@
 	head -20 $@
 
-$(CHAN_LEF): $(CHAN_ABSTRACT) flow/top/clean_abstract.py
+$(TOP)/$(CHAN_TOP).lef: $(CHAN_ABSTRACT) flow/top/clean_abstract.py
 	mkdir -p $(TOP)
 	python3 flow/top/clean_abstract.py $< $@
