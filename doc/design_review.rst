@@ -256,6 +256,60 @@ Further cases
        unused.
      - model test; ``unused_codes``
 
+Changed plan
+------------
+
+After RTL freeze the stream registers of a fourth read phase and the write
+buffer's second entry were made to depend on the lane count (one entry and
+three phases up to 14 lanes, two and four from 15). The changed
+specification was reviewed once more in the same way, by a reviewer given
+only the requirements and the changed plan, who worked the stream counts for
+every lane count from 12 to 32 and a cycle model of the buffer. No case lost
+a word under the read schedule that the design uses. The four faults found
+were in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The one-entry buffer relies on a fixed read phase per stream and on
+       a word being writable in its first cycle in the buffer, neither of
+       which the plan stated. With a free choice of phase per pass, 12
+       lanes, C = 2, K = 7 and a chip every cycle, a word meets a full
+       entry.
+     - minor
+     - The read schedule (stream ``p`` reads word ``w`` in pass cycle
+       ``4w - 6 + p``, phases 0 to 2 up to 14 lanes) and the write timing
+       are stated.
+     - the buffer's overflow assertion in every bench run; ``workload``,
+       ``c2k13``
+   * - C2
+     - The latency budget's 29 write stalls came from the old rule, under
+       which every word could be forced.
+     - minor
+     - At most one stall at the rated chip rate.
+     - ``workload``
+   * - C3
+     - "Worst at C = 2, K = 7" read as the only setting with three
+       streams, though many reach it, some inside one mini-slot.
+     - minor
+     - "First reached at", with the other settings named as existing.
+     - model test of the read phases (every C and K, 12 to 21 lanes)
+   * - C4
+     - The forced write of a frame's last word did not say that the words
+       ahead of it are forced too, so the last word could wait for many
+       passes at 19 or 20 lanes.
+     - minor
+     - Each word ahead is forced in order; at most two forced writes and
+       two stalls follow a frame's last chip.
+     - ``c2k13`` (four streams at 24 lanes, smoke run only)
+
 Results
 -------
 

@@ -81,13 +81,20 @@ write acts from the next frame on. A register write in the cycle of
 ``frame_start`` acts from the frame after that.
 
 Chip words wait in a write buffer, first in, first out, for a cycle in which
-no stream reads their macro. Up to 14 lanes a macro serves at most three
-streams (see Despread), so one despread cycle in four is free for writes on
-every macro. Words come at least four cycles apart, so each word is written
-before the next one arrives, and the buffer has one entry. From 15 lanes it
-has two, and when a third word arrives with both entries full, the word at
-the head is written in that cycle regardless of the streams. A frame's last
-word is written at once in the same way, after any word ahead of it. The
+no stream reads their macro. A word can be written from the cycle after its
+fourth chip is in the input register. Stream ``p`` of a macro reads its word
+``w`` only in pass cycle ``4w - 6 + p`` (modulo 128, so cycles 122 to 127
+read the first words of the next pass), also when a pass starts from idle.
+Up to 14 lanes a macro serves at most three streams (see Despread), which
+take read phases 0 to 2, so every despread cycle of phase 3 is free for
+writes on every macro, and so is every cycle without a despread step. Words
+come at least four cycles apart, so each word is written before the next
+one arrives, and the buffer has one entry. From 15 lanes it has two, and
+when a third word arrives with both entries full, the word at the head is
+written in that cycle regardless of the streams. A frame's last word is
+written at once in the same way, and so is each word ahead of it, in order,
+so at most two forced writes and two stall cycles follow a frame's last
+chip (one and one up to 14 lanes). The
 despread stalls in such a cycle only if a stream read of the same macro was
 due in it. A frame's record enters the queue at its last chip, and its first
 pass waits until its last word is in the ring, so no stream can read a row
@@ -187,9 +194,9 @@ every four cycles, so a macro can serve at most four streams, and a stream
 read can't be delayed. The worst case is ``C`` = 2 with a pass that spans two
 mini-slots. Up to 20 lanes no macro then serves more than four streams; from
 21 lanes some pass needs five. ``LANES`` is therefore limited to 12 to 20.
-Up to 14 lanes no macro serves more than three streams (worst at ``C`` = 2,
-``K`` = 7), and from 15 lanes a pass with ``C`` = 2 and ``K`` = 13 needs a
-fourth. The partition has stream registers for three read phases of each
+Up to 14 lanes no macro serves more than three streams (first reached at
+``C`` = 2, ``K`` = 7, and at many other settings, some within one mini-slot),
+and from 15 lanes a pass with ``C`` = 2 and ``K`` = 13 needs a fourth. The partition has stream registers for three read phases of each
 macro up to 14 lanes and for four from 15 lanes on.
 
 At the end of a pass the sums move to a holding register and drain to the
@@ -407,7 +414,7 @@ in step) is as follows.
    =====================================  ==============
    chip feed                              4
    despread, 171 passes                   21,888
-   write stalls at 5.12 Mchip/s           at most 29
+   write stalls at 5.12 Mchip/s           at most 1
    drain and decoder of the last pass     about 250
    trace-back of the last window          about 100
    top relays and arbiter                 about 20
