@@ -92,7 +92,7 @@ flat_env = FLAT_NETLISTS="$(TOP)/6_final.v $(CHAN_NETLIST)" FLAT_TOP=$(TOP_TOP) 
 $(TOP)/reports/flat_%.rpt: $(TOP)/6_final.odb $(CHAN_NETLIST) $(CHAN_SPEF) scripts/flat_timing.tcl \
   constraints/$(TOP_TOP).%.sdc
 	$(flat_env) FLAT_SDC=constraints/$(TOP_TOP).$*.sdc FLAT_REPORT=$@ FLAT_PORTS=$(TOP)/reports/flat_ports_$*.rpt \
-	  FLAT_PORT_INSTANCES=$(TOP)/reports/flat_port_instances_$*.rpt \
+	  FLAT_PORT_INSTANCES=$(TOP)/reports/flat_port_instances_$*.rpt FLAT_PORT_BUDGET=$(TOP)/reports/flat_port_budget_$*.rpt \
 	  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log) > /dev/null || \
 	  { grep -E "FLAT FAIL|ERROR" $(TOP)/logs/flat_$*.log | tail -5; rm -f $@; exit 1; }
 
