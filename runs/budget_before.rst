@@ -3,147 +3,259 @@ Port budgets before revision
 
 The partition is closed once against one budget for every port and placed
 unchanged eight times, so the budget must hold in all eight contexts along
-the band. The first budget gives 70% of the 1.0 ns period to the outside.
-In the functional mode every partition input has an input delay of at most
-700 ps and every output an output delay of at most 700 ps, both at least
-0 ps, counted from the mean clock arrival at the partition's registers. In
-the shift mode the budget is 7,000 ps of the 10 ns period. This record sets
-that budget beside the slack that flat timing finds through each port. The
-budget is not revised here.
+the band. The first budget gave the outside 70% of the period: in the
+functional mode an input delay and an output delay of at most 700 ps and at
+least 0 ps on every port, counted from the mean clock arrival at the
+partition's registers, and 7,000 ps of the 10 ns period in the shift mode.
+This record gives, for every port, the outside part of its paths and the
+slack through it in all eight instances, from which the budget is revised
+once. An earlier version of this record was made on a build before the
+grid and outline changes and is replaced by this one.
 
 Run
 ---
 
-The figures come from ``make flat-timing`` on the partition built by
-``make final-chan`` and the top built by ``make final-top`` in the same
-tree, with the partition's pins on the interleaved M3 and M5 grid and a top
-that routed with no violation. The flat timing script reads the top's final
+The pair of layouts was built by ``make final-chan final-top handoff`` at
+commit ``b94457a`` (the 12-lane RTL without unused stream registers, the
+frozen outline of 141.264 x 100.980 um, the grid with single-row SRAM bar
+vias and straight pin exits), and timed by ``make flat-timing`` with the
+flat timing script of commit ``baeb6f7``. The script reads the top's final
 netlist and parasitics, gives each of the eight instances the partition's
-final netlist and parasitics, and times each mode at SS and FF with the
-top's constraints, propagated clocks and 5% OCV. Its reports are
-``flat_timing.rpt`` (each instance), ``flat_ports_func.rpt`` (each port over
-all eight) and ``flat_port_instances_func.rpt`` (each port in each
-instance) in the top's report folder. All slacks below are in ps.
+hand-off netlist and parasitics, and times each mode at SS and FF with the
+top's constraints, propagated clocks and 5% OCV. For every port, instance
+and corner it reports the outside part against that instance's own mean
+clock arrival at its rising-edge registers: an input's arrival at the pin,
+an output's period less setup uncertainty less its required time at the pin
+(on the hold side, the earliest arrival, and the mean arrival plus hold
+uncertainty less the hold required time). The tables below were generated
+by ``scripts/budget_record.py --margin 30`` from the two modes' reports
+(``flat_port_budget_func.rpt`` and ``flat_port_budget_shift.rpt``). All
+figures are in ps.
 
 Worst slack of each instance
 ----------------------------
 
-These are the worst paths that start or end inside an instance, so they
-include the partition's own paths. In the functional mode those internal
-paths set every figure, and all eight instances read alike.
+These are the worst paths that start or end inside an instance. In the
+functional mode the partition's own paths set them, and all eight read
+alike.
 
 .. table:: Worst slack of each instance (ps)
 
    ======  ========  ========  ========  =======  =======
    mode    instance  setup SS  setup FF  hold SS  hold FF
    ======  ========  ========  ========  =======  =======
-   func    u_chan0   29.3      470.1     30.0     9.2
-   func    u_chan1   29.3      470.1     30.0     9.2
-   func    u_chan2   29.3      470.1     30.0     9.2
-   func    u_chan3   29.3      470.1     30.0     9.2
-   func    u_chan4   29.3      470.1     30.0     9.2
-   func    u_chan5   29.3      470.1     30.0     9.2
-   func    u_chan6   29.3      470.1     30.0     9.2
-   func    u_chan7   29.3      470.1     30.0     9.2
-   shift   u_chan0   6631.6    6806.3    30.0     9.2
-   shift   u_chan1   6450.6    6707.5    30.0     9.2
-   shift   u_chan2   6320.0    6640.4    30.0     9.2
-   shift   u_chan3   6344.8    6640.3    30.0     9.2
-   shift   u_chan4   6645.0    6811.9    30.0     9.2
-   shift   u_chan5   6354.6    6664.4    30.0     9.2
-   shift   u_chan6   6325.6    6647.1    30.0     9.2
-   shift   u_chan7   6300.9    6627.5    30.0     9.2
+   func    u_chan0   25.8      440.5     23.0     9.6    
+   func    u_chan1   25.8      440.5     23.0     9.6    
+   func    u_chan2   25.8      440.5     23.0     9.6    
+   func    u_chan3   25.8      440.5     23.0     9.6    
+   func    u_chan4   25.8      440.5     23.0     9.6    
+   func    u_chan5   25.8      440.5     23.0     9.6    
+   func    u_chan6   25.8      440.5     23.0     9.6    
+   func    u_chan7   25.8      440.5     23.0     9.6    
+   shift   u_chan0   6629.3    6800.0    23.0     9.6    
+   shift   u_chan1   6394.2    6681.8    23.0     9.6    
+   shift   u_chan2   6287.9    6642.9    23.0     9.6    
+   shift   u_chan3   6325.2    6623.0    23.0     9.6    
+   shift   u_chan4   6645.5    6806.8    23.0     9.6    
+   shift   u_chan5   6399.2    6682.4    23.0     9.6    
+   shift   u_chan6   6305.6    6647.4    23.0     9.6    
+   shift   u_chan7   6311.8    6629.9    23.0     9.6    
    ======  ========  ========  ========  =======  =======
 
-Ports in the functional mode
-----------------------------
+Ports
+-----
 
-Each row is a port or bus, with the worst slack over its bits in each
-instance (columns 0 to 7 are ``u_chan0`` to ``u_chan7``) and the worst over
-all eight. Setup is at SS against the 700 ps maximum delay, and hold is at
-FF against the 0 ps minimum delay. A dash marks a port without a timed path.
+.. table:: Outside part, latest, and setup slack through each port, func (ps)
 
-.. table:: Setup slack through each port at SS, first budget (ps)
+   ================  ====  ===  ======  =======  ===============  =====  ===============
+   port              bits  dir  budget  outside  set by           setup  at
+   ================  ====  ===  ======  =======  ===============  =====  ===============
+   ``chip_i``        8     in   700     473.4    u_chan7 [5] SS   287.6  u_chan7 [5] SS
+   ``chip_q``        8     in   700     423.7    u_chan0 [7] SS   333.7  u_chan0 [7] SS
+   ``chip_valid``    1     in   700     357.9    u_chan0 SS       417.4  u_chan0 SS
+   ``dec_data``      32    out  700     457.1    u_chan4 [25] SS  315.9  u_chan4 [25] SS
+   ``dec_last``      1     out  700     377.9    u_chan4 SS       406.1  u_chan4 SS
+   ``dec_ready``     1     in   700     421.5    u_chan4 SS       352.6  u_chan4 SS
+   ``dec_valid``     1     out  700     589.2    u_chan3 SS       191.7  u_chan3 SS
+   ``frame_number``  16    in   700     442.0    u_chan3 [5] SS   328.6  u_chan7 [14] SS
+   ``frame_start``   1     in   700     261.7    u_chan4 SS       510.8  u_chan4 SS
+   ``reg_addr``      6     in   700     362.9    u_chan0 [1] SS   409.1  u_chan0 [1] SS
+   ``reg_rdata``     32    out  700     362.4    u_chan1 [31] SS  443.1  u_chan1 [31] SS
+   ``reg_read``      1     in   700     296.7    u_chan4 SS       482.3  u_chan4 SS
+   ``reg_wdata``     32    in   700     354.7    u_chan0 [0] SS   391.4  u_chan0 [0] SS
+   ``reg_write``     1     in   700     355.4    u_chan0 SS       427.4  u_chan0 SS
+   ``rst_n``         1     in   700     401.5    u_chan0 SS       382.3  u_chan0 SS
+   ``scan_en``       1     in   700     \-                        \-
+   ``scan_in``       2     in   700     519.6    u_chan3 [1] SS   225.2  u_chan3 [1] SS
+   ``scan_out``      2     out  700     567.6    u_chan2 [0] SS   187.9  u_chan2 [0] SS
+   ================  ====  ===  ======  =======  ===============  =====  ===============
 
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   port              bits  budget      worst  0      1      2      3      4      5      6      7
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   ``chip_valid``    1     input 700   430.2  436.2  589.6  623.7  611.3  430.2  592.8  622.6  597.6
-   ``chip_i``        8     input 700   335.1  424.1  548.1  589.0  335.1  423.5  547.3  568.6  335.4
-   ``chip_q``        8     input 700   360.8  361.1  560.0  567.4  396.0  360.8  558.9  562.8  396.3
-   ``frame_start``   1     input 700   546.7  546.7  635.9  614.3  634.5  552.0  633.8  624.4  618.8
-   ``frame_number``  16    input 700   322.1  340.2  596.7  562.1  322.1  340.4  587.0  562.2  322.5
-   ``rst_n``         1     input 700   329.5  438.1  585.5  641.4  599.4  329.5  599.4  634.2  574.4
-   ``reg_write``     1     input 700   326.3  408.6  518.3  616.6  620.7  326.3  597.9  643.0  601.8
-   ``reg_read``      1     input 700   475.8  475.8  592.8  595.9  616.1  500.1  596.9  624.7  623.0
-   ``reg_addr``      6     input 700   524.9  524.9  596.5  597.0  588.6  525.5  597.8  598.9  598.6
-   ``reg_wdata``     32    input 700   495.8  495.8  573.9  575.1  561.4  496.3  587.4  576.0  590.4
-   ``reg_rdata``     32    output 700  438.0  557.5  438.7  438.0  652.6  556.1  447.3  444.1  647.2
-   ``scan_en``       1     input 700   \-     \-     \-     \-     \-     \-     \-     \-     \-
-   ``scan_in``       2     input 700   200.9  531.6  364.0  227.0  244.8  545.0  315.8  233.3  200.9
-   ``scan_out``      2     output 700  220.0  575.0  350.6  220.0  259.1  570.8  254.6  225.6  237.3
-   ``dec_ready``     1     input 700   281.3  444.9  554.4  605.5  451.5  281.3  548.8  558.5  408.9
-   ``dec_valid``     1     output 700  191.2  232.0  191.2  377.5  226.9  195.4  271.3  378.7  234.8
-   ``dec_last``      1     output 700  379.9  428.8  555.8  728.5  560.7  379.9  563.1  694.2  482.3
-   ``dec_data``      32    output 700  299.2  368.5  538.0  705.5  466.6  299.2  530.6  637.8  422.5
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+.. table:: Outside part, earliest, and hold slack through each port, func (ps)
 
-.. table:: Hold slack through each port at FF, first budget (ps)
+   ================  ====  ===  ======  =======  ===============  ====  ===============
+   port              bits  dir  budget  outside  set by           hold  at
+   ================  ====  ===  ======  =======  ===============  ====  ===============
+   ``chip_i``        8     in   0       25.5     u_chan2 [2] FF   69.5  u_chan2 [1] FF
+   ``chip_q``        8     in   0       27.8     u_chan2 [0] FF   72.8  u_chan2 [0] FF
+   ``chip_valid``    1     in   0       29.3     u_chan3 FF       76.9  u_chan7 FF
+   ``dec_data``      32    out  0       3.7      u_chan2 [16] SS  44.0  u_chan2 [21] FF
+   ``dec_last``      1     out  0       19.9     u_chan6 FF       58.6  u_chan6 FF
+   ``dec_ready``     1     in   0       32.5     u_chan2 FF       87.9  u_chan2 FF
+   ``dec_valid``     1     out  0       16.9     u_chan2 FF       53.8  u_chan2 FF
+   ``frame_number``  16    in   0       27.5     u_chan1 [12] FF  78.4  u_chan1 [12] FF
+   ``frame_start``   1     in   0       26.5     u_chan1 FF       74.6  u_chan1 FF
+   ``reg_addr``      6     in   0       28.8     u_chan5 [4] FF   80.9  u_chan2 [0] FF
+   ``reg_rdata``     32    out  0       22.3     u_chan6 [16] FF  49.7  u_chan2 [2] FF
+   ``reg_read``      1     in   0       29.8     u_chan5 FF       80.9  u_chan5 FF
+   ``reg_wdata``     32    in   0       22.8     u_chan5 [13] FF  71.7  u_chan6 [21] FF
+   ``reg_write``     1     in   0       28.5     u_chan5 FF       79.8  u_chan2 FF
+   ``rst_n``         1     in   0       26.4     u_chan5 FF       79.5  u_chan2 FF
+   ``scan_en``       1     in   0       \-                        \-
+   ``scan_in``       2     in   0       -5.6     u_chan4 [0] FF   37.1  u_chan4 [1] FF
+   ``scan_out``      2     out  0       9.3      u_chan4 [1] FF   48.7  u_chan4 [1] FF
+   ================  ====  ===  ======  =======  ===============  ====  ===============
 
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   port              bits  budget      worst  0      1      2      3      4      5      6      7
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   ``chip_valid``    1     input 0     78.5   152.9  89.3   78.5   89.6   155.4  87.7   78.6   88.6
-   ``chip_i``        8     input 0     71.8   115.4  77.4   71.8   131.4  116.3  77.9   72.9   132.0
-   ``chip_q``        8     input 0     68.7   118.4  68.7   69.4   103.8  119.0  78.2   77.3   100.5
-   ``frame_start``   1     input 0     70.6   104.3  70.6   82.7   80.8   102.1  71.3   78.4   79.7
-   ``frame_number``  16    input 0     72.4   129.2  72.4   83.0   129.8  129.5  76.9   82.6   126.0
-   ``rst_n``         1     input 0     73.9   153.9  105.2  73.9   97.5   196.3  98.7   75.5   100.6
-   ``reg_write``     1     input 0     70.8   165.4  129.8  80.5   85.8   195.9  85.4   70.8   86.5
-   ``reg_read``      1     input 0     76.8   132.3  87.2   87.8   86.9   122.5  85.5   76.8   78.5
-   ``reg_addr``      6     input 0     77.7   103.0  78.8   80.7   88.4   102.1  78.4   79.6   77.7
-   ``reg_wdata``     32    input 0     69.4   93.5   76.8   77.5   86.5   92.9   69.4   73.3   71.0
-   ``reg_rdata``     32    output 0    39.0   54.5   40.7   46.7   47.3   57.2   39.0   48.1   42.5
-   ``scan_en``       1     input 0     \-     \-     \-     \-     \-     \-     \-     \-     \-
-   ``scan_in``       2     input 0     23.0   23.0   99.0   160.5  177.7  23.5   124.9  161.8  170.4
-   ``scan_out``      2     output 0    53.1   53.3   141.7  200.5  222.7  53.1   148.1  199.1  229.8
-   ``dec_ready``     1     input 0     83.1   142.6  106.8  83.1   133.7  199.9  108.7  98.2   154.2
-   ``dec_valid``     1     output 0    50.7   133.8  71.3   50.7   131.7  146.7  76.2   73.8   125.5
-   ``dec_last``      1     output 0    37.8   150.9  85.2   37.8   90.1   166.4  68.8   48.8   121.7
-   ``dec_data``      32    output 0    38.3   111.2  64.9   38.3   80.5   128.0  43.6   45.3   101.7
-   ================  ====  ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+.. table:: Proposed budget, func, with a margin of 30 ps (ps)
+
+   ================  =======  ============  =======  ============
+   port              max now  max proposed  min now  min proposed
+   ================  =======  ============  =======  ============
+   ``chip_i``        700      505           0        -5
+   ``chip_q``        700      455           0        -5
+   ``chip_valid``    700      390           0        -5
+   ``dec_data``      700      490           0        -30
+   ``dec_last``      700      410           0        -15
+   ``dec_ready``     700      455           0        0
+   ``dec_valid``     700      620           0        -15
+   ``frame_number``  700      475           0        -5
+   ``frame_start``   700      295           0        -5
+   ``reg_addr``      700      395           0        -5
+   ``reg_rdata``     700      395           0        -10
+   ``reg_read``      700      330           0        -5
+   ``reg_wdata``     700      385           0        -10
+   ``reg_write``     700      390           0        -5
+   ``rst_n``         700      435           0        -5
+   ``scan_en``       700      \-            0        \-
+   ``scan_in``       700      550           0        -40
+   ``scan_out``      700      600           0        -25
+   ================  =======  ============  =======  ============
+
+Outside parts beyond their budget in the func mode:
+
+- ``scan_in``: -5.6 ps in u_chan4 [0] FF, 5.6 ps below the -min budget of 0 ps before revision.
+
+Without a figure in the func report:
+
+- ``reg_wdata`` bits 11, 15, 24, 25, 26, 27, 28, 29, 30, 31: nothing inside reads it.
+- ``scan_en``: held at 0.
+
+.. table:: Outside part, latest, and setup slack through each port, shift (ps)
+
+   ================  ====  ===  ======  =======  ===============  ======  ===============
+   port              bits  dir  budget  outside  set by           setup   at
+   ================  ====  ===  ======  =======  ===============  ======  ===============
+   ``chip_i``        8     in   7000    473.4    u_chan7 [5] SS   9287.6  u_chan7 [5] SS
+   ``chip_q``        8     in   7000    423.7    u_chan0 [7] SS   9333.7  u_chan0 [7] SS
+   ``chip_valid``    1     in   7000    357.9    u_chan0 SS       9417.4  u_chan0 SS
+   ``dec_data``      32    out  7000    457.1    u_chan4 [25] SS  9315.9  u_chan4 [25] SS
+   ``dec_last``      1     out  7000    377.9    u_chan4 SS       9406.1  u_chan4 SS
+   ``dec_ready``     1     in   7000    421.5    u_chan4 SS       9352.6  u_chan4 SS
+   ``dec_valid``     1     out  7000    589.2    u_chan3 SS       9191.7  u_chan3 SS
+   ``frame_number``  16    in   7000    442.0    u_chan3 [5] SS   9328.6  u_chan7 [14] SS
+   ``frame_start``   1     in   7000    261.7    u_chan4 SS       9510.8  u_chan4 SS
+   ``reg_addr``      6     in   7000    362.9    u_chan0 [1] SS   9409.1  u_chan0 [1] SS
+   ``reg_rdata``     32    out  7000    362.5    u_chan1 [31] SS  9443.1  u_chan1 [31] SS
+   ``reg_read``      1     in   7000    296.7    u_chan4 SS       9482.3  u_chan4 SS
+   ``reg_wdata``     32    in   7000    354.7    u_chan0 [0] SS   9391.4  u_chan0 [0] SS
+   ``reg_write``     1     in   7000    355.4    u_chan0 SS       9427.4  u_chan0 SS
+   ``rst_n``         1     in   7000    401.5    u_chan0 SS       9382.3  u_chan0 SS
+   ``scan_en``       1     in   7000    \-                        \-
+   ``scan_in``       2     in   7000    3419.6   u_chan3 [1] SS   6325.2  u_chan3 [1] SS
+   ``scan_out``      2     out  7000    3467.6   u_chan2 [0] SS   6287.9  u_chan2 [0] SS
+   ================  ====  ===  ======  =======  ===============  ======  ===============
+
+.. table:: Outside part, earliest, and hold slack through each port, shift (ps)
+
+   ================  ====  ===  ======  =======  ===============  ====  ===============
+   port              bits  dir  budget  outside  set by           hold  at
+   ================  ====  ===  ======  =======  ===============  ====  ===============
+   ``chip_i``        8     in   0       25.5     u_chan2 [2] FF   69.5  u_chan2 [1] FF
+   ``chip_q``        8     in   0       27.8     u_chan2 [0] FF   72.8  u_chan2 [0] FF
+   ``chip_valid``    1     in   0       29.3     u_chan3 FF       76.9  u_chan7 FF
+   ``dec_data``      32    out  0       3.7      u_chan2 [16] SS  44.0  u_chan2 [21] FF
+   ``dec_last``      1     out  0       19.9     u_chan6 FF       58.6  u_chan6 FF
+   ``dec_ready``     1     in   0       32.5     u_chan2 FF       87.9  u_chan2 FF
+   ``dec_valid``     1     out  0       16.9     u_chan2 FF       53.8  u_chan2 FF
+   ``frame_number``  16    in   0       27.5     u_chan1 [12] FF  78.4  u_chan1 [12] FF
+   ``frame_start``   1     in   0       26.5     u_chan1 FF       74.6  u_chan1 FF
+   ``reg_addr``      6     in   0       28.8     u_chan5 [4] FF   80.9  u_chan2 [0] FF
+   ``reg_rdata``     32    out  0       22.3     u_chan6 [16] FF  49.7  u_chan2 [2] FF
+   ``reg_read``      1     in   0       29.8     u_chan5 FF       80.9  u_chan5 FF
+   ``reg_wdata``     32    in   0       22.8     u_chan5 [13] FF  71.7  u_chan6 [21] FF
+   ``reg_write``     1     in   0       28.5     u_chan5 FF       79.8  u_chan2 FF
+   ``rst_n``         1     in   0       26.4     u_chan5 FF       79.5  u_chan2 FF
+   ``scan_en``       1     in   0       \-                        \-
+   ``scan_in``       2     in   0       -5.6     u_chan4 [0] FF   37.1  u_chan4 [1] FF
+   ``scan_out``      2     out  0       9.3      u_chan4 [1] FF   48.7  u_chan4 [1] FF
+   ================  ====  ===  ======  =======  ===============  ====  ===============
+
+.. table:: Proposed budget, shift, with a margin of 30 ps (ps)
+
+   ================  =======  ============  =======  ============
+   port              max now  max proposed  min now  min proposed
+   ================  =======  ============  =======  ============
+   ``chip_i``        7000     505           0        -5
+   ``chip_q``        7000     455           0        -5
+   ``chip_valid``    7000     390           0        -5
+   ``dec_data``      7000     490           0        -30
+   ``dec_last``      7000     410           0        -15
+   ``dec_ready``     7000     455           0        0
+   ``dec_valid``     7000     620           0        -15
+   ``frame_number``  7000     475           0        -5
+   ``frame_start``   7000     295           0        -5
+   ``reg_addr``      7000     395           0        -5
+   ``reg_rdata``     7000     395           0        -10
+   ``reg_read``      7000     330           0        -5
+   ``reg_wdata``     7000     385           0        -10
+   ``reg_write``     7000     390           0        -5
+   ``rst_n``         7000     435           0        -5
+   ``scan_en``       7000     \-            0        \-
+   ``scan_in``       7000     3450          0        -40
+   ``scan_out``      7000     3500          0        -25
+   ================  =======  ============  =======  ============
+
+Outside parts beyond their budget in the shift mode:
+
+- ``scan_in``: -5.6 ps in u_chan4 [0] FF, 5.6 ps below the -min budget of 0 ps before revision.
+
+Without a figure in the shift report:
+
+- ``reg_wdata`` bits 11, 15, 24, 25, 26, 27, 28, 29, 30, 31: nothing inside reads it.
+- ``scan_en``: held at 1.
 
 What it shows
 -------------
 
-Every timed port meets setup and hold in all eight contexts under the first
-budget. The least setup slack is 191.2 ps on ``dec_valid`` in ``u_chan1``,
-and the least hold slack is 23.0 ps on ``scan_in`` in ``u_chan0``, a scan
-input that is idle in the functional mode. Among the functional ports the
-least hold slack is 37.8 ps, on ``dec_last`` in ``u_chan2``.
+Every timed port meets setup and hold in all eight contexts. The outside
+parts lie far inside the first budget on the late side: the largest is
+589.2 ps (``dec_valid`` into ``u_chan3``) against 700 ps, and most ports
+use 260 ps to 500 ps. On the hold side the earliest outside parts are small,
+3.7 ps on ``dec_data`` and 9.3 ps on ``scan_out``, and ``scan_in`` reads
+-5.6 ps in ``u_chan4``, below its first budget of 0 ps, while its hold slack
+is still 37.1 ps. The same port differs by up to about 300 ps from one
+instance to another, because each position sees different band wires.
 
-The same port differs by up to about 400 ps of setup slack from one context
-to another (``dec_data`` reads 299.2 ps in ``u_chan4`` and 705.5 ps in
-``u_chan2``), because each position sees different band wires. The chip and
-frame inputs are tightest in the two end columns (``u_chan0``, ``u_chan3``,
-``u_chan4`` and ``u_chan7``), the register inputs and the reset in the west
-column (``u_chan0`` and ``u_chan4``), and the decoder outputs in the two west
-columns (``u_chan4``, ``u_chan0`` and ``u_chan1``). Hold is tightest on the
-outputs, with 37.8 ps to 50.7 ps at worst on ``reg_rdata`` and ``dec_*``.
-
-In the shift mode every functional port reads its functional setup slack
-plus 9,000 ps and the same hold slack. The scan ports read 6,300.9 ps
-(``scan_in``, ``u_chan7``) and 6,320.0 ps (``scan_out``, ``u_chan2``) of setup
-against the 7,000 ps shift budget, and the same 23.0 ps and 53.1 ps of hold
-as above. Setup at FF and hold at SS are in the reports and nowhere below
-527.5 ps and 73.8 ps on any port.
+The proposed budgets above, with the margin of 30 ps that the
+specification derives (section Port budgets), are the revision. They are
+written into both modes' constraints and the partition's sign-off
+configuration in one commit, named in the record after revision.
 
 Not checked
 -----------
 
 ``scan_en`` has no timed path in either mode, because the constraints of
-both levels hold it constant by case analysis. Bits 11, 15 and 24 to 31 of
-``reg_wdata`` drive nothing inside the partition and have no path. The slack
-is that of the whole path across both levels, so this record does not show
-how much of each path lies outside the partition, nor whether that part
-stays within 700 ps on its own. The revision needs that split.
+both levels hold it constant by case analysis, and keeps its first budget.
+Bits 11, 15 and 24 to 31 of ``reg_wdata`` drive nothing inside the
+partition and have no figure. The outside parts are taken at the pins'
+vertices, over both transitions and all paths, so they can lie up to about
+5 ps above the worst path's own figure.
