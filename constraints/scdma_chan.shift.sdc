@@ -18,30 +18,51 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# port budgets, 70 percent of the shift period outside
+# port budgets: as in the functional mode, and for the scan ports the worst outside part at the
+# shift rate with the same margin of 30 ps, revised once from the first budget of 70 percent
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # chip feed, frame timing and the reset, registered once in the band
-set feed [get_ports {chip_* frame_* rst_n}]
-set_input_delay {*}$outside -max 7000 $feed
-set_input_delay {*}$outside -min 0 $feed
+set_input_delay {*}$outside -max 390 [get_ports chip_valid]
+set_input_delay {*}$outside -min -5 [get_ports chip_valid]
+set_input_delay {*}$outside -max 505 [get_ports chip_i*]
+set_input_delay {*}$outside -min -5 [get_ports chip_i*]
+set_input_delay {*}$outside -max 455 [get_ports chip_q*]
+set_input_delay {*}$outside -min -5 [get_ports chip_q*]
+set_input_delay {*}$outside -max 295 [get_ports frame_start]
+set_input_delay {*}$outside -min -5 [get_ports frame_start]
+set_input_delay {*}$outside -max 475 [get_ports frame_number*]
+set_input_delay {*}$outside -min -5 [get_ports frame_number*]
+set_input_delay {*}$outside -max 435 [get_ports rst_n]
+set_input_delay {*}$outside -min -5 [get_ports rst_n]
 
 # register port
-set register [get_ports {reg_write reg_read reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -max 7000 $register
-set_input_delay {*}$outside -min 0 $register
-set_output_delay {*}$outside -max 7000 [get_ports reg_rdata*]
-set_output_delay {*}$outside -min 0 [get_ports reg_rdata*]
+set_input_delay {*}$outside -max 390 [get_ports reg_write]
+set_input_delay {*}$outside -min -5 [get_ports reg_write]
+set_input_delay {*}$outside -max 330 [get_ports reg_read]
+set_input_delay {*}$outside -min -5 [get_ports reg_read]
+set_input_delay {*}$outside -max 395 [get_ports reg_addr*]
+set_input_delay {*}$outside -min -5 [get_ports reg_addr*]
+set_input_delay {*}$outside -max 385 [get_ports reg_wdata*]
+set_input_delay {*}$outside -min -10 [get_ports reg_wdata*]
+set_output_delay {*}$outside -max 395 [get_ports reg_rdata*]
+set_output_delay {*}$outside -min -10 [get_ports reg_rdata*]
 
 # decoded word link
-set_input_delay {*}$outside -max 7000 [get_ports dec_ready]
+set_input_delay {*}$outside -max 455 [get_ports dec_ready]
 set_input_delay {*}$outside -min 0 [get_ports dec_ready]
-set_output_delay {*}$outside -max 7000 [get_ports {dec_valid dec_data* dec_last}]
-set_output_delay {*}$outside -min 0 [get_ports {dec_valid dec_data* dec_last}]
+set_output_delay {*}$outside -max 620 [get_ports dec_valid]
+set_output_delay {*}$outside -min -15 [get_ports dec_valid]
+set_output_delay {*}$outside -max 490 [get_ports dec_data*]
+set_output_delay {*}$outside -min -30 [get_ports dec_data*]
+set_output_delay {*}$outside -max 410 [get_ports dec_last]
+set_output_delay {*}$outside -min -15 [get_ports dec_last]
 
 # scan
-set_input_delay {*}$outside -max 7000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 7000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 3450 [get_ports scan_in*]
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3500 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

@@ -664,6 +664,35 @@ from input ports. Hold inside the partition read 4 to 6 ps worse in flat
 timing than in the partition alone, and an input-port path that the flow
 had left 10 ps clear read 2.5 ps short at sign-off.
 
+Port budgets
+~~~~~~~~~~~~
+
+The partition is closed once against one budget for every port and placed
+unchanged eight times. A port's budget is the part of the period that lies
+outside the partition, counted from the mean clock arrival at the
+partition's registers: for an input its arrival at the pin, for an output
+the period less the required time at the pin. The first budget gave the
+outside 70% of the period (700 ps, or 7,000 ps at the shift rate) and 0 ps
+on the hold side. It is revised exactly once, from flat timing of both
+levels in both modes at SS and FF. Each port or bus then gets the latest
+outside part found in any of the eight instances and both corners plus a
+margin, and on the hold side the earliest less the margin, both rounded
+outward to 5 ps. ``scan_en`` is held constant in both modes, has no timed
+path and keeps its first budget.
+
+The margin is 30 ps. It covers what moves between the layouts that flat
+timing reads and those that are signed off after the revision. The top is
+rebuilt on the partition's new timing views, so its tree reaches each
+partition at a new time; within one top build the mean arrival at the
+partition registers already differs by up to 6 ps between instances. The
+partition is closed again against the new budget, which moves the mean
+arrival at its own registers by a few ps. The report takes each pin's
+worst time over both transitions and every path through it, up to 5 ps
+away from the worst path's own figure, and counts the 0.3 ps to 1.5 ps of
+wire across the pin as outside on the late side. These add to about
+25 ps, and the margin rounds them up to the core clock's setup
+uncertainty.
+
 Top clock
 ~~~~~~~~~
 

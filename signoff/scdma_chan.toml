@@ -22,45 +22,204 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# first port budgets: 70 percent of the period outside the partition, revised once from flat timing
+# port budgets, revised once from flat timing: the worst outside part in the eight contexts at SS and
+# FF with a margin of 30 ps; the first entry of each mode holds for every port, and the named ones
+# tighten it to each port's own budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns = [0.000, 0.295]
+output_ns = [-0.010, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["chip_*", "frame_*", "rst_n"]
+name = ["chip_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [-0.005, 0.390]
 
 [[timing.port]]
-name = ["reg_*"]
+name = ["chip_i*"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns = [-0.005, 0.505]
 
 [[timing.port]]
-name = ["dec_*"]
+name = ["chip_q*"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns = [-0.005, 0.455]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["func"]
+input_ns = [-0.005, 0.295]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["func"]
+input_ns = [-0.005, 0.475]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.005, 0.435]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["func"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["func"]
+input_ns = [-0.005, 0.330]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["func"]
+input_ns = [-0.005, 0.395]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["func"]
+input_ns = [-0.010, 0.385]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["func"]
+output_ns = [-0.010, 0.395]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["func"]
+input_ns = [0.000, 0.455]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["func"]
+output_ns = [-0.015, 0.620]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["func"]
+output_ns = [-0.030, 0.490]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["func"]
+output_ns = [-0.015, 0.410]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.000, 0.700]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.040, 0.550]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.600]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.000, 0.295]
+output_ns = [-0.010, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["chip_valid"]
 modes = ["shift"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["chip_i*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.505]
+
+[[timing.port]]
+name = ["chip_q*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.455]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["shift"]
+input_ns = [-0.005, 0.295]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.475]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [-0.005, 0.435]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["shift"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["shift"]
+input_ns = [-0.005, 0.330]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.395]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.385]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["shift"]
+output_ns = [-0.010, 0.395]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["shift"]
+input_ns = [0.000, 0.455]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["shift"]
+output_ns = [-0.015, 0.620]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["shift"]
+output_ns = [-0.030, 0.490]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["shift"]
+output_ns = [-0.015, 0.410]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.000, 7.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.040, 3.450]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.025, 3.500]
 
 [[inserted]]
 hold = { scan_en = 0 }
