@@ -327,6 +327,12 @@ module scdma_tb;
   int last_granted = CHANNELS - 1;
   bit order_checked = 0;
   int order_grants = 0;
+  int order_unjudged = ORDER_UNJUDGED;
+
+  // with the link blocked while one channel alone has packets, every grant until the others have theirs goes to
+  // that channel, so the judged order starts with a run of its grants of any length
+  int order_first_channel = -1;
+  int order_first_run = 0;
 
   int unsigned last_chip_cycle [FRAMES][CHANNELS];
   int unsigned frame_done_cycle [FRAMES][CHANNELS];
@@ -359,9 +365,22 @@ module scdma_tb;
     return "(data)";
   endfunction
 
+  // words of the capture channel are kept for a later match against the decodes that a write window allows
+  localparam int CAPTURE_WORDS = 64;
+  int capture_channel = -1;
+  int capture_count = 0;
+  logic [32:0] capture_word [CAPTURE_WORDS];
+
   function automatic void compare_word(input int channel, input logic [31:0] word, input bit header, input bit last);
     int position;
     logic [32:0] expected;
+    if (channel == capture_channel) begin
+      if (capture_count < CAPTURE_WORDS)
+        capture_word[capture_count] = {last, word};
+      capture_count++;
+      words_seen++;
+      return;
+    end
     position = expect_next[channel];
     if (position >= expect_count[channel]) begin
       report_error($sformatf("channel %0d word %0d: got 0x%08h, but no more words are expected", channel, position, word));
@@ -429,7 +448,15 @@ module scdma_tb;
     if (!in_packet) begin
       if (order_checked) begin
         expected = next_owing(last_granted);
-        if (order_grants >= ORDER_UNJUDGED && int'(beat[34:32]) != expected)
+        if (order_first_channel >= 0 && order_first_run == order_grants) begin
+          if (int'(beat[34:32]) == order_first_channel) begin
+            expected = order_first_channel;
+            order_first_run++;
+          end else if (order_grants == 0) begin
+            expected = order_first_channel;
+          end
+        end
+        if (order_grants >= order_unjudged && int'(beat[34:32]) != expected)
           report_error($sformatf("grant %0d of the round-robin check went to channel %0d after channel %0d, expected channel %0d",
                                  order_grants, beat[34:32], last_granted, expected));
         order_grants++;
@@ -1754,7 +1781,7 @@ module scdma_tb;
   task automatic test_registers;
     int lanes;
     realtime load_written;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 160000;
 
     check_register(IDENTITY_ADDRESS, IDENTITY_VALUE, ALL_BITS, "IDENTITY");
     read_lanes(lanes);
@@ -1955,12 +1982,14 @@ module scdma_tb;
     wait_cycles(20);
     check_register(channel_address(2, DROPS_FRAME), 32'h0000_FFFF, ALL_BITS, "DROPS_FRAME saturated");
     check_channel_counts(2, 0, -1, 32'd0, 32'h0000_FFFF);
+
+    test_contention();
   endtask
 
   // drops: every drop counter, stray chips, and recovery after a queue drop
   task automatic test_drops;
     logic [31:0] value;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 200000;
     apply_config(-1);
     wait_cycles(40);
 
@@ -2008,6 +2037,599 @@ module scdma_tb;
         check_channel_counts(channel, 0, -1, 32'd0, 32'h0001_0000);
     check_channel_counts(5, 0, -1, 32'd0, 32'd0);
     check_register(channel_address(5, STATUS), 32'd0, 32'h0000_0040, "STATUS of channel 5, never enabled");
+
+    test_drop_saturation();
+  endtask
+
+  // contention case: chip streams driven around register writes, and every decode that a write window allows
+  localparam int STREAM_RECORDS = 2048;
+  localparam int STREAM_CHIPS = 512;
+  localparam int STREAMS = 5;
+  localparam int ENABLE_STEADY = 0;
+  localparam int ENABLE_WINDOW = 1;
+  localparam int DISABLE_STEADY = 2;
+  localparam int DISABLE_BEFORE = 3;
+  localparam int DISABLE_AFTER = 4;
+  localparam int WINDOW_RECORDS = 8192;
+  localparam int WINDOW_LIMIT = 128;
+  localparam int STEADY_CHANNEL = 0;
+  localparam int WINDOW_CHANNEL = 2;
+  localparam int FIRST_CHANNEL = 5;
+  // the interface makes the order of a write and a strobe or chip free up to this many clk cycles after its data phase
+  localparam int WRITE_MARGIN = 40;
+
+  logic [31:0] stream_record [STREAM_RECORDS];
+  logic [15:0] stream_chip [STREAMS][STREAM_CHIPS];
+  int stream_length [STREAMS];
+  logic [63:0] window_record [WINDOW_RECORDS];
+  int window_first [2][WINDOW_LIMIT + 1];
+  int window_count [2][WINDOW_LIMIT + 1];
+  realtime window_chip_time [STREAM_CHIPS];
+
+  task automatic load_windows(input string name);
+    string folder;
+    int stream;
+    int phase;
+    int taken;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    folder = {folder, "/", name, "/"};
+    stream_record[0] = '1;
+    window_record[0] = '1;
+    $readmemh({folder, "streams.hex"}, stream_record);
+    $readmemh({folder, "window.hex"}, window_record);
+    if ($isunknown(stream_record[0]) || stream_record[0] >= STREAM_RECORDS
+        || $isunknown(window_record[0]) || window_record[0] >= WINDOW_RECORDS) begin
+      report_error({"streams.hex or window.hex missing or unreadable in ", folder});
+      return;
+    end
+
+    for (int index = 0; index < STREAMS; index++)
+      stream_length[index] = 0;
+    for (int index = 1; index <= int'(stream_record[0]); index++) begin
+      stream = int'(stream_record[index][31:28]);
+      if ($isunknown(stream_record[index]) || stream >= STREAMS || stream_length[stream] == STREAM_CHIPS) begin
+        report_error($sformatf("streams.hex record %0d unreadable", index));
+        return;
+      end
+      stream_chip[stream][stream_length[stream]] = stream_record[index][15:0];
+      stream_length[stream]++;
+    end
+
+    for (phase = 0; phase < 2; phase++)
+      for (taken = 0; taken <= WINDOW_LIMIT; taken++)
+        window_count[phase][taken] = 0;
+    for (int index = 1; index <= int'(window_record[0]); index++) begin
+      phase = int'(window_record[index][63:60]);
+      taken = int'(window_record[index][59:52]);
+      if ($isunknown(window_record[index]) || phase >= 2 || taken > WINDOW_LIMIT) begin
+        report_error($sformatf("window.hex record %0d unreadable", index));
+        return;
+      end
+      if (window_count[phase][taken] == 0)
+        window_first[phase][taken] = index;
+      window_count[phase][taken]++;
+    end
+  endtask
+
+  // the number of window chips whose decode equals the captured words, or -1
+  function automatic int window_match(input int phase);
+    bit same;
+    for (int taken = 0; taken <= WINDOW_LIMIT; taken++) begin
+      if (window_count[phase][taken] != capture_count)
+        continue;
+      same = 1;
+      for (int position = 0; position < capture_count; position++)
+        if (window_record[window_first[phase][taken] + position][32:0] !== capture_word[position])
+          same = 0;
+      if (same)
+        return taken;
+    end
+    return -1;
+  endfunction
+
+  function automatic int chips_sent_before(input int count, input realtime limit, input bit inclusive);
+    int chips;
+    chips = 0;
+    for (int index = 0; index < count; index++)
+      if (window_chip_time[index] < limit || (inclusive && window_chip_time[index] == limit))
+        chips++;
+    return chips;
+  endfunction
+
+  task automatic put_stream_chip(input int frame, input int channel, input logic [15:0] chip);
+    put_chip(frame, {5'd0, 3'(channel), 8'd0, chip});
+  endtask
+
+  // the window channel's frame holds window chips from a point inside the write's window on (enable) or up to it
+  // (disable). Chips sampled up to the address phase must see the old enable, and chips from 40 cycles after the
+  // data phase the new one.
+  task automatic check_window(input int phase, input string what, input int count, input realtime start_time,
+                              input realtime end_time);
+    int taken;
+    int first_free;
+    int last_free;
+    wait_for_channel_frame(phase, WINDOW_CHANNEL, 20000);
+    wait_cycles(100);
+    taken = window_match(phase);
+    first_free = chips_sent_before(count, start_time, 1);
+    last_free = chips_sent_before(count, end_time + WRITE_MARGIN * period_ns, 0);
+    if (taken < 0) begin
+      report_error($sformatf("%s: the %0d words of channel %0d match no frame of contiguous chips", what,
+                             capture_count, WINDOW_CHANNEL));
+      for (int position = 0; position < capture_count && position < 4; position++)
+        $display("  captured word %0d: 0x%09h", position, capture_word[position]);
+    end else if (taken < first_free || taken > last_free) begin
+      report_error($sformatf("%s: the frame %0s %0d chips, and the write window allows %0d to %0d", what,
+                             phase == 0 ? "left out the first" : "took the first", taken, first_free, last_free));
+    end else begin
+      $display("%s: the frame %0s %0d chips, and the write window allows %0d to %0d", what,
+               phase == 0 ? "left out the first" : "took the first", taken, first_free, last_free);
+    end
+    capture_channel = -1;
+    capture_count = 0;
+  endtask
+
+  // frame 0: channel 2 is enabled while its chips and channel 0's alternate, and channel 0's enable stays set
+  task automatic enable_window(input int lead);
+    int steady;
+    int late;
+    bit steady_turn;
+    realtime start_time;
+    realtime end_time;
+    capture_channel = WINDOW_CHANNEL;
+    capture_count = 0;
+    steady = 0;
+    late = 0;
+    steady_turn = 1;
+    fork
+      begin
+        @(negedge clk);
+        frame_strobe = 1'b1;
+        frames_strobed = 1;
+        while (steady < stream_length[ENABLE_STEADY] || late < stream_length[ENABLE_WINDOW]) begin
+          if (steady < stream_length[ENABLE_STEADY] && (steady_turn || late == stream_length[ENABLE_WINDOW])) begin
+            put_stream_chip(0, STEADY_CHANNEL, stream_chip[ENABLE_STEADY][steady]);
+            steady++;
+          end else begin
+            put_stream_chip(0, WINDOW_CHANNEL, stream_chip[ENABLE_WINDOW][late]);
+            window_chip_time[late] = $realtime + period_ns / 2.0;
+            late++;
+          end
+          steady_turn = !steady_turn;
+          @(negedge clk);
+          frame_strobe = 1'b0;
+        end
+        chip_valid = 1'b0;
+      end
+      begin
+        wait_cycles(lead);
+        write_register(CHANNEL_ENABLE_ADDRESS, 32'(1 << STEADY_CHANNEL | 1 << WINDOW_CHANNEL));
+        start_time = transfer_start_time[0];
+        end_time = transfer_end_time[0];
+      end
+    join
+    check_window(0, "CHANNEL_ENABLE set during the chips", late, start_time, end_time);
+  endtask
+
+  // frame 1: channel 2 is disabled while its chips arrive, gets stray chips, and is enabled again within the frame
+  task automatic disable_window(input int lead);
+    int steady;
+    int early;
+    int late;
+    int stray;
+    int stage;
+    bit steady_turn;
+    bit disabled;
+    bit enabled;
+    realtime start_time;
+    realtime end_time;
+    realtime enable_end_time;
+    capture_channel = WINDOW_CHANNEL;
+    capture_count = 0;
+    steady = 0;
+    early = 0;
+    late = 0;
+    stray = 0;
+    stage = 0;
+    steady_turn = 1;
+    disabled = 0;
+    enabled = 0;
+    fork
+      begin
+        @(negedge clk);
+        frame_strobe = 1'b1;
+        frames_strobed = 2;
+        while (steady < stream_length[DISABLE_STEADY] || late < stream_length[DISABLE_AFTER]) begin
+          // stages: chips across the disable, stray chips, no chips across the enable, the rest of the frame
+          if (stage == 0 && disabled && $realtime > end_time + (WRITE_MARGIN + 20) * period_ns)
+            stage = 1;
+          if (stage == 1 && stray == 20)
+            stage = 2;
+          if (stage == 2 && enabled && $realtime > enable_end_time + (WRITE_MARGIN + 1) * period_ns)
+            stage = 3;
+
+          chip_valid = 1'b0;
+          if (steady < stream_length[DISABLE_STEADY] && (steady_turn || stage == 3 && late == stream_length[DISABLE_AFTER])) begin
+            put_stream_chip(1, STEADY_CHANNEL, stream_chip[DISABLE_STEADY][steady]);
+            steady++;
+          end else if (stage == 0 && early < stream_length[DISABLE_BEFORE]) begin
+            put_stream_chip(1, WINDOW_CHANNEL, stream_chip[DISABLE_BEFORE][early]);
+            window_chip_time[early] = $realtime + period_ns / 2.0;
+            early++;
+          end else if (stage == 1) begin
+            chip_random = xorshift(chip_random);
+            put_stream_chip(1, WINDOW_CHANNEL, chip_random[15:0]);
+            stray++;
+          end else if (stage == 3 && late < stream_length[DISABLE_AFTER]) begin
+            put_stream_chip(1, WINDOW_CHANNEL, stream_chip[DISABLE_AFTER][late]);
+            late++;
+          end
+          steady_turn = !steady_turn;
+          @(negedge clk);
+          frame_strobe = 1'b0;
+        end
+        chip_valid = 1'b0;
+      end
+      begin
+        wait_cycles(lead);
+        write_register(CHANNEL_ENABLE_ADDRESS, 32'(1 << STEADY_CHANNEL));
+        start_time = transfer_start_time[0];
+        end_time = transfer_end_time[0];
+        disabled = 1;
+        wait (stage == 2);
+        write_register(CHANNEL_ENABLE_ADDRESS, 32'(1 << STEADY_CHANNEL | 1 << WINDOW_CHANNEL));
+        enable_end_time = transfer_end_time[0];
+        enabled = 1;
+      end
+    join
+    if (early == stream_length[DISABLE_BEFORE])
+      report_error("the disable write outlasted the chips of its window");
+    check_window(1, "CHANNEL_ENABLE cleared during the chips and set again in the frame", early, start_time,
+                 end_time);
+  endtask
+
+  // FRAME_CONFIG written while every cycle brings a strobe and one chip, so that some frame_start meets the write
+  // at the partition's pins in its cycle. Old and new settings differ in range, so each one-chip frame counts once,
+  // as a settings drop or, at the next strobe, as a short frame.
+  realtime burst_time [256];
+
+  task automatic config_burst(input int channel, input logic [31:0] new_value, input bit new_valid, input int lead);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int frames;
+    int settings_drops;
+    int short_drops;
+    int old_frames;
+    int new_frames;
+    int old_needed;
+    int new_needed;
+    bit written;
+    realtime start_time;
+    realtime end_time;
+    read_register(channel_address(channel, DROPS_FRAME), drops_before);
+    frames = 0;
+    written = 0;
+    fork
+      begin
+        @(negedge clk);
+        while (!written || $realtime < end_time + (WRITE_MARGIN + 20) * period_ns) begin
+          chip_random = xorshift(chip_random);
+          frame_strobe = 1'b1;
+          put_stream_chip(0, channel, chip_random[15:0]);
+          if (frames < 256)
+            burst_time[frames] = $realtime + period_ns / 2.0;
+          frames++;
+          @(negedge clk);
+        end
+        chip_valid = 1'b0;
+        @(negedge clk);
+        frame_strobe = 1'b0;
+      end
+      begin
+        wait_cycles(lead);
+        write_register(channel_address(channel, FRAME_CONFIG), new_value);
+        start_time = transfer_start_time[0];
+        end_time = transfer_end_time[0];
+        written = 1;
+      end
+    join
+    wait_cycles(20);
+    read_register(channel_address(channel, DROPS_FRAME), drops_after);
+
+    settings_drops = int'(drops_after[31:16] - drops_before[31:16]);
+    short_drops = int'(drops_after[15:0] - drops_before[15:0]);
+    old_frames = new_valid ? settings_drops : short_drops;
+    new_frames = new_valid ? short_drops : settings_drops;
+    old_needed = 0;
+    new_needed = 0;
+    for (int index = 0; index < frames && index < 256; index++) begin
+      if (burst_time[index] <= start_time)
+        old_needed++;
+      if (burst_time[index] >= end_time + WRITE_MARGIN * period_ns)
+        new_needed++;
+    end
+    if (frames >= 256 || settings_drops + short_drops != frames || old_frames < old_needed || new_frames < new_needed)
+      report_error($sformatf("FRAME_CONFIG burst on channel %0d: %0d one-chip frames counted %0d settings and %0d short drops; at least %0d must take the old settings and %0d the new",
+                             channel, frames, settings_drops, short_drops, old_needed, new_needed));
+    else
+      $display("FRAME_CONFIG burst on channel %0d: %0d frames, the first with the new settings strobed at %0d cycles from the end of the data phase",
+               channel, frames, int'((burst_time[old_frames < frames ? old_frames : 0] - end_time) / period_ns));
+  endtask
+
+  // FRAME_LOAD written with the strobe at a given clk cycle from the address phase on, or just before it when the
+  // offset is negative. The strobe either takes the load, or is taken with the counter as it was and the load waits
+  // for the next strobe.
+  int load_first_taken = 1000;
+  int load_last_waited = -1000;
+
+  task automatic load_trial(input int offset, inout logic [15:0] current);
+    logic [15:0] number;
+    logic [31:0] status_first;
+    logic [31:0] load_first;
+    logic [31:0] status_second;
+    logic [31:0] load_second;
+    realtime strobe_time;
+    realtime start_time;
+    realtime end_time;
+    int distance;
+    bit took;
+    number = 16'h8000 + 16'(4 * (offset + 4));
+    if (offset < 0) begin
+      @(negedge clk);
+      frame_strobe = 1'b1;
+      strobe_time = $realtime + period_ns / 2.0;
+      @(negedge clk);
+      frame_strobe = 1'b0;
+      write_register(FRAME_LOAD_ADDRESS, 32'(number));
+    end else begin
+      fork
+        write_register(FRAME_LOAD_ADDRESS, 32'(number));
+        begin
+          @(posedge hclk iff (hsel === 1'b1 && htrans === NONSEQ && hwrite === 1'b1 && haddr === FRAME_LOAD_ADDRESS
+                              && hready === 1'b1));
+          @(negedge clk);
+          repeat (offset) @(negedge clk);
+          frame_strobe = 1'b1;
+          strobe_time = $realtime + period_ns / 2.0;
+          @(negedge clk);
+          frame_strobe = 1'b0;
+        end
+      join
+    end
+    start_time = transfer_start_time[0];
+    end_time = transfer_end_time[0];
+    distance = int'((strobe_time - end_time) / period_ns);
+    wait_cycles(30);
+    read_register(FRAME_STATUS_ADDRESS, status_first);
+    read_register(FRAME_LOAD_ADDRESS, load_first);
+
+    took = status_first[16:0] === {1'b1, number} && load_first[31] === 1'b0;
+    if (!took && !(status_first[16:0] === {1'b1, current + 16'd1} && load_first[31] === 1'b1))
+      report_error($sformatf("FRAME_LOAD 0x%04h, strobe %0d cycles after the data phase: FRAME_STATUS 0x%08h and FRAME_LOAD 0x%08h are neither the load taken nor the load waiting after 0x%04h",
+                             number, distance, status_first, load_first, current));
+    else if (took && strobe_time <= start_time)
+      report_error($sformatf("a strobe before the address phase of FRAME_LOAD 0x%04h took the load", number));
+    else if (!took && strobe_time >= end_time + WRITE_MARGIN * period_ns)
+      report_error($sformatf("a strobe %0d cycles after the data phase of FRAME_LOAD 0x%04h did not take the load",
+                             distance, number));
+    if (load_first[15:0] !== number)
+      report_error($sformatf("FRAME_LOAD reads 0x%08h after 0x%04h was written", load_first, number));
+    if (took && distance < load_first_taken)
+      load_first_taken = distance;
+    if (!took && distance > load_last_waited)
+      load_last_waited = distance;
+
+    drive_strobe();
+    wait_cycles(20);
+    read_register(FRAME_STATUS_ADDRESS, status_second);
+    read_register(FRAME_LOAD_ADDRESS, load_second);
+    if (status_second[16:0] !== {1'b1, took ? number + 16'd1 : number} || load_second[31] !== 1'b0)
+      report_error($sformatf("the strobe after FRAME_LOAD 0x%04h (%0s by the first strobe) left FRAME_STATUS 0x%08h and FRAME_LOAD 0x%08h",
+                             number, took ? "taken" : "not taken", status_second, load_second));
+    current = status_second[15:0];
+  endtask
+
+  task automatic test_write_strobe;
+    logic [31:0] status;
+    logic [15:0] current;
+    // a valid counter, then FRAME_CONFIG bursts in both directions at four phases of the fabric clock
+    write_register(channel_address(3, FRAME_CONFIG), 32'd0);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0008);
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_7000);
+    strobe_after_write(WRITE_MARGIN);
+    wait_cycles(20);
+    for (int trial = 0; trial < 4; trial++) begin
+      config_burst(3, 32'h000C_0040, 1'b1, 5 + 3 * trial);
+      wait_cycles(WRITE_MARGIN);
+      config_burst(3, 32'h0000_0000, 1'b0, 7 + 4 * trial);
+      wait_cycles(WRITE_MARGIN);
+    end
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'd0);
+
+    // FRAME_LOAD with the strobe from just before the write to past the end of the window
+    read_register(FRAME_STATUS_ADDRESS, status);
+    current = status[15:0];
+    for (int offset = -1; offset < 80; offset++)
+      load_trial(offset, current);
+    // again over the transfer itself, at other phases of the fabric clock
+    for (int offset = 0; offset < 40; offset++)
+      load_trial(offset, current);
+    $display("FRAME_LOAD near the strobe: taken by strobes from %0d cycles from the end of the data phase on, waited up to %0d",
+             load_first_taken, load_last_waited);
+  endtask
+
+  // STATUS bit 0 after a frame_start with no chip yet: the interface does not say whether such a frame is being
+  // written, so either value passes, but with the same settings it must be the same after every way of getting there
+  task automatic check_status_written(input int channel, input int expected, input string when);
+    logic [31:0] value;
+    read_register(channel_address(channel, STATUS), value);
+    if (value[6] !== 1'b0 || value[0] !== 1'(expected))
+      report_error($sformatf("channel %0d STATUS 0x%08h %s, expected bit 0 at %0d", channel, value, when, expected));
+  endtask
+
+  task automatic test_status_start;
+    logic [31:0] value;
+    int idle;
+    int idle_out_of_range;
+    pulse_core_reset(16);
+    settle_core();
+    wait_cycles(20);
+    write_register(channel_address(3, FRAME_CONFIG), 32'h000C_0200);
+    write_register(channel_address(4, FRAME_CONFIG), 32'h000C_0200);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0008);
+    check_register(channel_address(3, STATUS), 32'h0000_0040, 32'h0000_0041, "STATUS before any frame_start");
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_0400);
+    strobe_after_write(WRITE_MARGIN);
+    wait_cycles(20);
+    read_register(channel_address(3, STATUS), value);
+    idle = int'(value[0]);
+    $display("STATUS bit 0 after a frame_start with no chip yet: %0d", idle);
+    check_status_written(3, idle, "after the first frame_start");
+    check_status_written(4, idle, "after the first frame_start, with the channel disabled");
+
+    drive_strobe();
+    wait_cycles(20);
+    check_status_written(3, idle, "after a frame_start that ended a frame with no chip");
+    drive_stray_chips(3, 1);
+    wait_cycles(20);
+    check_status_written(3, 1, "after a frame's first chip");
+    check_status_written(4, idle, "while another channel's frame is written");
+    drive_stray_chips(3, 99);
+    drive_strobe();
+    wait_cycles(20);
+    check_status_written(3, idle, "after a frame_start that dropped a short frame");
+
+    // a whole frame, whose packets are only counted here
+    capture_channel = 3;
+    capture_count = 0;
+    drive_stray_chips(3, 128);
+    wait_cycles(20);
+    check_status_written(3, 0, "after a frame's last chip");
+    drive_strobe();
+    wait_cycles(20);
+    check_status_written(3, idle, "after a frame_start that followed a whole frame");
+    wait_cycles(3000);
+    if (capture_count != 8)
+      report_error($sformatf("channel 3 sent %0d words for its whole frame, expected 8", capture_count));
+    capture_channel = -1;
+    capture_count = 0;
+
+    // settings out of range are only found at the first chip, so the bit before it is again left open
+    write_register(channel_address(3, FRAME_CONFIG), 32'd0);
+    strobe_after_write(WRITE_MARGIN);
+    wait_cycles(20);
+    read_register(channel_address(3, STATUS), value);
+    idle_out_of_range = int'(value[0]);
+    $display("STATUS bit 0 after a frame_start with no chip yet and settings out of range: %0d", idle_out_of_range);
+    drive_stray_chips(3, 1);
+    wait_cycles(20);
+    check_status_written(3, 0, "after a settings drop at the first chip");
+    drive_strobe();
+    wait_cycles(20);
+    check_status_written(3, idle_out_of_range, "after a frame_start that followed a settings drop");
+    check_channel_counts(3, 1, -1, 32'd0, 32'h0001_0001);
+    check_channel_counts(4, 0, -1, 32'd0, 32'd0);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'd0);
+  endtask
+
+  // the link opens on a channel whose packets waited alone, and every later grant goes round from it
+  task automatic test_link_opens;
+    int packets;
+    apply_frame_config(2);
+    ready_percent = 0;
+    drive_frame(2, 0, 1);
+    wait_cycles(1500);
+    packets = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int position = expect_next[channel]; position < expect_count[channel]; position++)
+        packets += int'(expect_header[channel][position]);
+    order_grants = 0;
+    order_unjudged = 0;
+    order_first_channel = FIRST_CHANNEL;
+    order_first_run = 0;
+    order_checked = 1;
+    ready_percent = 12;
+    ready_longest = 3;
+    wait_for_output(30000);
+    order_checked = 0;
+    order_first_channel = -1;
+    order_unjudged = ORDER_UNJUDGED;
+    ready_percent = 100;
+    if (order_grants != packets)
+      report_error($sformatf("round-robin check from the opening saw %0d grants, expected %0d", order_grants, packets));
+    $display("link opened on channel %0d: %0d grants in a row to it, then %0d in round robin, all judged", FIRST_CHANNEL,
+             order_first_run, order_grants - order_first_run);
+  endtask
+
+  // directed contention runs, after a core reset that clears the registers part of the run
+  task automatic test_contention;
+    pulse_core_reset(16);
+    settle_core();
+    wait_cycles(20);
+    test_write_strobe();
+    test_status_start();
+
+    apply_config(-1);
+    wait_cycles(WRITE_MARGIN);
+    enable_window(40);
+    apply_frame_config(1);
+    disable_window(40);
+    wait_for_channel_frame(1, STEADY_CHANNEL, 20000);
+    check_channel_counts(STEADY_CHANNEL, 2, int'(frame_number[1]), 32'd0, 32'd0);
+    check_channel_counts(WINDOW_CHANNEL, 2, int'(frame_number[1]), 32'd0, 32'd0);
+    test_link_opens();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_register(channel_address(channel, DROPS_RING), 32'd0, ALL_BITS, $sformatf("channel %0d DROPS_RING", channel));
+  endtask
+
+  // drop counters saturate: ring drops behind a blocked link, and settings drops
+  task automatic test_drop_saturation;
+    int errors_before;
+    errors_before = errors;
+    pulse_core_reset(16);
+    settle_core();
+    wait_cycles(20);
+
+    // frame A (K = 16) stalls in despread behind the blocked link and holds slots 0 to 15, and four frames of
+    // K = 2 wait in slots 16 to 23. Every later frame starts at slot 0 and is dropped at its first chip.
+    ready_percent = 0;
+    write_register(channel_address(1, FRAME_CONFIG), 32'h000C_004F);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0002);
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_4000);
+    wait_cycles(WRITE_MARGIN);
+    drive_stray_chips(1, 16 * 128, 1'b1);
+    write_register(channel_address(1, FRAME_CONFIG), 32'h000C_0041);
+    wait_cycles(WRITE_MARGIN);
+    repeat (4)
+      drive_stray_chips(1, 2 * 128, 1'b1);
+    wait_cycles(20);
+    check_register(channel_address(1, STATUS), 32'h0000_0012, 32'h0000_001F, "STATUS with four frames waiting");
+    drive_one_chip_frames(1, 65534);
+    wait_cycles(20);
+    check_register(channel_address(1, DROPS_RING), 32'h0000_FFFE, ALL_BITS, "DROPS_RING one short of saturation");
+    drive_one_chip_frames(1, 5);
+    wait_cycles(20);
+    check_register(channel_address(1, DROPS_RING), 32'h0000_FFFF, ALL_BITS, "DROPS_RING saturated");
+    check_register(channel_address(1, DROPS_FRAME), 32'd0, ALL_BITS, "DROPS_FRAME after the ring drops");
+    pulse_core_reset(16);
+    ready_percent = 100;
+    settle_core();
+    wait_cycles(20);
+
+    // settings out of range (C = 0) on a channel that gets a strobe and one chip in every cycle
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0040);
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_5000);
+    strobe_after_write(WRITE_MARGIN);
+    drive_one_chip_frames(6, 65534);
+    wait_cycles(20);
+    check_register(channel_address(6, DROPS_FRAME), 32'hFFFE_0000, ALL_BITS, "DROPS_FRAME one short of saturation");
+    drive_one_chip_frames(6, 5);
+    wait_cycles(20);
+    check_register(channel_address(6, DROPS_FRAME), 32'hFFFF_0000, ALL_BITS, "DROPS_FRAME settings drops saturated");
+    check_register(channel_address(6, DROPS_RING), 32'd0, ALL_BITS, "DROPS_RING after the settings drops");
+    if (errors == errors_before)
+      $display("ring drops and settings drops held at 65,535 after 65,539 drops each");
   endtask
 
   // run
@@ -2031,8 +2653,12 @@ module scdma_tb;
       expect_next[channel] = 0;
     end
 
-    if (test_name != "registers")
+    if (test_name == "registers") begin
+      load_case("contention");
+      load_windows("contention");
+    end else begin
       load_case(test_name);
+    end
     start_resets();
 
     if (errors == 0) begin
