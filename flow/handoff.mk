@@ -60,12 +60,12 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/$(TOP_TOP).shift.sdc,$$(TOP_SDC_SHIFT)
 
 # partition abstract with the M6 corridor open, without the obstructions that repeat a pin
 $(HANDOFF_WORK)/$(CHAN_TOP).lef.stamp: FORCE $(CHAN)/6_final.odb
-	@$(STAMP) $@ $(CHAN_ABSTRACT) flow/top/clean_abstract.py
+	@$(STAMP) $@ $(CHAN_ABSTRACT) flow/top/clean_abstract.py $(CHAN_FLOW)
 
 $(HANDOFF_CHAN)/$(CHAN_TOP).lef: $(HANDOFF_WORK)/$(CHAN_TOP).lef.stamp
 	@echo "handoff: $@"
 	@mkdir -p $(@D)
-	@python3 flow/top/clean_abstract.py $(CHAN_ABSTRACT) $@
+	@python3 flow/top/clean_abstract.py $(CHAN_ABSTRACT) $@ $(CHAN_FLOW)
 
 # top abstract, written as the partition's is at the end of its flow
 $(HANDOFF_WORK)/$(TOP_TOP).lef.stamp: FORCE $(TOP)/6_final.odb $(CHAN_LIB_SS) $(CHAN_LIB_FF)

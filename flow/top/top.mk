@@ -11,16 +11,8 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))') \
   $(wildcard rtl/include/*)
 
-# the partition's views from its own flow
+# the partition's abstract from its own flow; the top reads its hand-off views (flow/handoff.mk)
 CHAN_ABSTRACT ?= $(CHAN)/$(CHAN_TOP).lef
-# the abstract as the top reads it, without obstructions that repeat a pin's own shape
-CHAN_LEF ?= $(TOP)/$(CHAN_TOP).lef
-CHAN_GDS ?= $(CHAN)/6_final.gds
-CHAN_NETLIST ?= $(CHAN)/6_final.v
-CHAN_LIB_SS ?= $(CHAN)/views/$(CHAN_TOP)_ss.lib
-CHAN_LIB_TT ?= $(CHAN)/views/$(CHAN_TOP)_tt.lib
-CHAN_LIB_FF ?= $(CHAN)/views/$(CHAN_TOP)_ff.lib
-CHAN_SPEF ?= $(CHAN)/6_final.spef
 
 top_env = FLOW_TOP=$(TOP_TOP) FLOW_OUT=$(TOP) FLOW_REPORTS=$(TOP)/reports FLOW_SDC=$(TOP_SDC) \
   FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT) FLOW_CORNERS="ss ff" FLOW_LEFS="$(LEFS) $(CHAN_LEF)" \
@@ -103,7 +95,3 @@ $(TOP)/reports/flat_timing.rpt: $(TOP)/reports/flat_func.rpt $(TOP)/reports/flat
 	  echo "mode  port  setup_ss  setup_ff  hold_ss  hold_ff"; \
 	  cat $(TOP)/reports/flat_ports_func.rpt $(TOP)/reports/flat_ports_shift.rpt; } > $@
 	head -20 $@
-
-$(TOP)/$(CHAN_TOP).lef: $(CHAN_ABSTRACT) flow/top/clean_abstract.py
-	mkdir -p $(TOP)
-	python3 flow/top/clean_abstract.py $< $@
