@@ -11,6 +11,47 @@ flow_set_rc
 flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Each column's band registers and the decoder stations of its two partitions stay in the band
+# between the column's partitions, since the partition's port budgets hold only for short band
+# wires. The placer had put the west column's reset register and a station 200 um east of their
+# pins. Each region takes the middle third of the band's height, so that the rest of the band
+# keeps room for the logic that is shared: regions of the band's full height left it 118% full,
+# and narrow ones, one before each pin group, crowded the routing.
+proc column_region {name instance prefixes} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[$block findInst $instance] getBBox]
+  set third [expr {[$core dy] / 3}]
+  set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+  set bottom [expr {[$core yMin] + $third / $row * $row}]
+  set top [expr {[$core yMax] - $third / $row * $row}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} { error "place: no instance for region $name" }
+  return $count
+}
+
+foreach column {0 1 2 3} {
+  set lower [expr {$column + 4}]
+  set count [column_region column_$column u_chan$column [list "g_column\[$column\].u_column." \
+    "g_stream\[$column\].u_station." "g_stream\[$column\].stream_reset_n" \
+    "g_stream\[$lower\].u_station." "g_stream\[$lower\].stream_reset_n"]]
+  puts "place: $count band and station registers of column $column between its partitions"
+}
+
 # first placement, then the chains by location, and placement again from there, in which
 # scan_en is held back from the placer's buffering
 global_placement -density $place_density
