@@ -54,16 +54,18 @@ all: final-chan
 ci:
 	scripts/ci.sh
 
-# every level from the checkout to GDS, then the sign-off command on each level, the
-# partition first since the top's levels check reads its run, and the project's own checks
+# every level from the checkout to GDS and its hand-off views, then the sign-off command on each
+# level, the partition first since the top's levels check reads its run, and the project's own
+# checks; SIGNOFF_ARGS passes --record or --release to both runs
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final-chan final-top handoff
 	status=0; \
-	signoff run signoff/scdma_chan.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/scdma_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) flat-timing own-checks || status=1; \
+	signoff run signoff/scdma_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/scdma_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k flat-timing budget-check check-floorplan-chan own-checks || status=1; \
 	exit $$status
 
 # partition

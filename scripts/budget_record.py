@@ -388,6 +388,20 @@ def record(runs, after, margin, modes):
     return "\n".join(out)
 
 
+def held(run, modes):
+    misses = []
+    for mode in modes:
+        ports, budgets = run[mode]
+        grouped = buses(ports)
+        misses += [f"{mode}: {note[2:]}" for note in overruns(ports, budgets, grouped, "in this run")]
+        for port, entry in sorted(ports.items()):
+            for (instance, corner), figures in sorted(entry["rows"].items()):
+                for slack in ("setup", "hold"):
+                    if figures[slack] is not None and figures[slack] < 0:
+                        misses.append(f"{mode}: {slack} slack {figures[slack]:.1f} ps through {port} in {instance} at {corner}")
+    return misses
+
+
 def pairs(values, option):
     found = {}
     for value in values or []:
@@ -408,6 +422,8 @@ def main():
     parser.add_argument("--after-sdc", action="append", metavar="MODE=PATH", help="revised partition constraints")
     parser.add_argument("--margin", type=float, required=True, help="margin in ps added to the worst outside part")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--check", action="store_true",
+                        help="fail if, in the last run given, an outside part lies beyond its budget or a slack is negative")
     arguments = parser.parse_args()
 
     try:
@@ -436,6 +452,12 @@ def main():
                     if missing:
                         raise RecordError(f"{sorted(missing)[0]} has no row in the {mode} report {label} revision")
         print(record(runs, after, arguments.margin, arguments.modes), end="")
+        if arguments.check:
+            misses = held(after or runs, arguments.modes)
+            if misses:
+                raise RecordError("the budget does not hold:\n" + "\n".join(misses))
+            print("budget_record: every outside part lies within its budget and every slack through a port is "
+                  "positive, in every instance, mode and corner", file=sys.stderr)
     except RecordError as error:
         print(f"budget_record: {error}", file=sys.stderr)
         return 1

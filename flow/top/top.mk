@@ -88,6 +88,15 @@ $(TOP)/reports/flat_%.rpt: $(TOP)/6_final.odb $(CHAN_NETLIST) $(CHAN_SPEF) scrip
 	  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log) > /dev/null || \
 	  { grep -E "FLAT FAIL|ERROR" $(TOP)/logs/flat_$*.log | tail -5; rm -f $@; exit 1; }
 
+# the revised budget against flat timing: every port's outside part within its budget and every
+# slack through a port positive, in all eight instances, both modes and both corners
+BUDGET_MARGIN := 30
+.PHONY: budget-check
+budget-check: $(TOP)/reports/flat_timing.rpt scripts/budget_record.py
+	python3 scripts/budget_record.py --margin $(BUDGET_MARGIN) --check \
+	  --report func=$(TOP)/reports/flat_port_budget_func.rpt --report shift=$(TOP)/reports/flat_port_budget_shift.rpt \
+	  --sdc func=$(CHAN_SDC) --sdc shift=$(CHAN_SDC_SHIFT) > $(TOP)/reports/budget_check.rst
+
 $(TOP)/reports/flat_timing.rpt: $(TOP)/reports/flat_func.rpt $(TOP)/reports/flat_shift.rpt
 	{ echo "worst slack in ps of the paths that end or start in each partition instance"; \
 	  echo "mode  instance  setup_ss  setup_ff  hold_ss  hold_ff"; cat $^; echo; \
