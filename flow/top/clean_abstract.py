@@ -7,7 +7,10 @@
 # It also merges the blockages beside the pins' exit lanes with the wires in
 # the lanes into one obstruction along the pin edge, which buries every pin.
 # Within a lane only the pin's own wire can run, so each lane is cut out of
-# the obstructions again, and its column above the pin is added to the pin.
+# the obstructions again. The lane's column above the pin is left empty rather
+# than added to the pin, because a wire that runs to the end of so long a pin
+# ends against the obstruction above it (the clock leaves did, 32 end-of-line
+# keep-out markers at sign-off).
 import re
 import sys
 
@@ -48,14 +51,12 @@ def subtract(rect, hole):
     return pieces
 
 
-# pin shapes by layer, and the pin edge's lanes with the line after which each pin's
-# column goes in
+# pin shapes by layer, and the lanes at the pin edge
 pin_shapes = set()
 lanes = {}
-columns = {}
 layer = None
 in_pin = False
-for number, line in enumerate(lines):
+for line in lines:
     words = line.split()
     if words[:1] == ["PIN"]:
         in_pin = True
@@ -69,7 +70,6 @@ for number, line in enumerate(lines):
         x0, y0, x1, y1 = rect
         if layer in lane_layers and y0 == 0.0 and y1 < lane_depth:
             lanes.setdefault(layer, []).append((x0 - lane_spacing, 0.0, x1 + lane_spacing, lane_depth))
-            columns[number] = (x0, y1, x1, lane_depth)
 
 # the obstruction section, rect by rect, with the lanes cut out
 kept = []
@@ -77,7 +77,7 @@ dropped = 0
 cut = 0
 in_obstruction = False
 layer = None
-for number, line in enumerate(lines):
+for line in lines:
     words = line.split()
     if words == ["OBS"]:
         in_obstruction = True
@@ -99,9 +99,6 @@ for number, line in enumerate(lines):
             kept.extend(rect_text(indent, piece) for piece in pieces)
             continue
     kept.append(line)
-    if number in columns:
-        indent = line[: len(line) - len(line.lstrip())]
-        kept.append(rect_text(indent, columns[number]))
 
 if not pin_shapes:
     sys.exit(f"{source}: no pin shapes found")
