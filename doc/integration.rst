@@ -11,23 +11,25 @@ corridor, the clock trees and the grids (sections Floorplan, Clocking and
 Power), and the interface description gives the ports, registers and
 handshakes.
 
-Every figure names the run that made it, by its name in the table of runs.
-Partition figures with no other name come from the partition's run "first
-full sign-off pass", and top figures from "second top sign-off". A figure
-from a flow stage or from one of the project's own checks names its make
-target, which ran on the build that its level's sign-off run checked.
+Every figure names the run that made it. The closure pair is the pair of
+layouts on which the port budgets were revised once and which the whole
+sign-off runs of both levels checked (run records closure_pair and
+budget_revision). Figures with no other name come from the whole sign-off
+of the closure pair at their level. A figure from a flow stage or from one
+of the project's own checks names its make target, which ran on the
+closure pair.
 
 Partition outline and pins
 --------------------------
 
-.. table:: Partition outline (first full sign-off pass)
+.. table:: Partition outline
 
    ===============  ==================================================
    figure           value
    ===============  ==================================================
-   die              142.992 x 102.060 um, aspect 1.40
-   core             138.672 x 97.740 um, 2.16 um inside each edge
-   utilization      54.2%
+   die              141.264 x 100.980 um, aspect 1.40
+   core             136.944 x 96.660 um, 2.16 um inside each edge
+   utilization      53.9% after routing
    routing layers   M1 to M6, with one third of the M6 tracks left free
    signal pins      148, all on the south edge, on M3 and M5
    supply pins      VDD and VSS, 12 M6 straps each
@@ -44,7 +46,17 @@ an M5 pin stand at least 0.285 um apart, centre to centre, because the
 router of the level above cannot reach two pins of different layers at the
 same x (run "pins interleaved"). No pin lies within 6 um of a corner.
 
-.. list-table:: Pin groups on the south edge, west to east (first full sign-off pass)
+Each pin has an exit lane, 0.4 um deep from the pin edge, in which only
+the pin's own wire runs. Inside that depth the partition blocks M3 and M5
+but for a lane over each pin of that layer, with 72 nm of spacing on
+either side, and closes M2, M4 and M6, so its own wire leaves each pin
+straight and no via sits at a pin. The top reads the hand-off
+abstract with each lane cut out of the obstructions and the lane's column
+added to the pin. An abstract with the lanes merged into one obstruction
+along the edge buried the pins, and the top's router left 16 shorts at
+them (run record closure_pair).
+
+.. list-table:: Pin groups on the south edge, west to east (hand-off LEF of the closure pair)
    :header-rows: 1
 
    * - group
@@ -54,17 +66,17 @@ same x (run "pins interleaved"). No pin lies within 6 um of a corner.
      - last pin
    * - ``chip_*``, ``frame_*``, ``reg_*``, ``rst_n``, ``scan_*``
      - 112
-     - 32.121 to 64.092
+     - 24.057 to 56.028
      - ``reg_wdata[11]``, M3
-     - ``chip_i[7]``, M5
+     - ``scan_in[1]``, M5
    * - ``clk``
      - 1
-     - 71.484
+     - 70.620
      - ``clk``, M5
      -
    * - ``dec_*``
      - 35
-     - 83.241 to 93.033
+     - 77.697 to 87.489
      - ``dec_data[20]``, M3
      - ``dec_valid``, M3
 
@@ -75,27 +87,27 @@ the place of each pin.
 Placement in the top
 --------------------
 
-The top's die is 613.008 by 246.240 um. The band runs from y 108.000 to
-138.240 um, and the channels between the partitions of a row are 10.8 um
+The top's die is 606.096 by 241.920 um. The band runs from y 105.840 to
+136.080 um, and the channels between the partitions of a row are 10.8 um
 wide, within the specification's limit of 12 um (``make floorplan-top``).
 The channels and the margins hold no rows and carry wires only, because a
 row shorter than 14 um gets no tap cells. The channel between the
 second and third columns carries ``clk``, ``rst_n`` and ``frame_strobe``
 down from the north edge.
 
-.. table:: Partitions in the top (``make floorplan-top``)
+.. table:: Partitions in the top (closure pair, ``make floorplan-top``)
 
    ===========  =====  ======  ================  =========  ====================
    instance     row    orient  origin (um)       registers  ``scan_in``, ``scan_out`` bits
    ===========  =====  ======  ================  =========  ====================
-   ``u_chan0``  upper  R0      4.320, 138.240    0x1000     1:0
-   ``u_chan1``  upper  R0      158.112, 138.240  0x1100     3:2
-   ``u_chan2``  upper  R0      311.904, 138.240  0x1200     5:4
-   ``u_chan3``  upper  R0      465.696, 138.240  0x1300     7:6
-   ``u_chan4``  lower  MX      4.320, 5.940      0x1400     9:8
-   ``u_chan5``  lower  MX      158.112, 5.940    0x1500     11:10
-   ``u_chan6``  lower  MX      311.904, 5.940    0x1600     13:12
-   ``u_chan7``  lower  MX      465.696, 5.940    0x1700     15:14
+   ``u_chan0``  upper  R0      4.320, 136.080    0x1000     1:0
+   ``u_chan1``  upper  R0      156.384, 136.080  0x1100     3:2
+   ``u_chan2``  upper  R0      308.448, 136.080  0x1200     5:4
+   ``u_chan3``  upper  R0      460.512, 136.080  0x1300     7:6
+   ``u_chan4``  lower  MX      4.320, 4.860      0x1400     9:8
+   ``u_chan5``  lower  MX      156.384, 4.860    0x1500     11:10
+   ``u_chan6``  lower  MX      308.448, 4.860    0x1600     13:12
+   ``u_chan7``  lower  MX      460.512, 4.860    0x1700     15:14
    ===========  =====  ======  ================  =========  ====================
 
 Copy ``u_chan<n>`` serves channel ``n``. It takes the chips with
@@ -111,18 +123,18 @@ horizontal band across the full width, for a neighbour's MAC-side bus. The
 band holds no signal, clock or supply shape of the partition, whose M5
 straps carry the supply underneath.
 
-.. table:: M6 corridor (``make check-floorplan-chan``, ``make floorplan-top``)
+.. table:: M6 corridor (closure pair, ``make check-floorplan-chan``, ``make floorplan-top``)
 
    =========================  ======================================
    frame                      y (um)
    =========================  ======================================
-   partition                  33.984 to 68.032, 532 of 1,594 tracks
-   upper row of the top, R0   172.224 to 206.272
-   lower row of the top, MX   39.968 to 74.016
+   partition                  33.600 to 67.264, 526 of 1,577 tracks
+   upper row of the top, R0   169.680 to 203.344
+   lower row of the top, MX   38.576 to 72.240
    =========================  ======================================
 
 The corridor is centred and lies at the same height within the outline,
-to 0.05 um, in either orientation. Inside the outline the level above may
+to 0.12 um, in either orientation. Inside the outline the level above may
 route on M6 within the corridor and on M7 and above anywhere. Layers M1 to
 M5 belong to the partition, and a wire in the corridor enters and leaves at
 the east or west edge or changes to M7. The hand-off LEF has no M6
@@ -133,44 +145,45 @@ M6, and its only shapes in the corridors are signal wires.
 Clocks
 ------
 
-``clk`` enters the partition on M5 at x 71.484 um, at the middle of the
-south edge. The tree reaches the registers, and each of the four SRAM clock
-pins through a separate leaf buffer beside the nearest register leaf. The
-Liberty views carry the resulting insertion delay.
+``clk`` enters the partition on M5 at x 70.620 um, at the middle of the
+south edge. The tree reaches the registers, and each of the five clock pins
+of the four SRAMs through a separate leaf buffer beside the nearest
+register leaf. The Liberty views carry the resulting insertion delay.
 
-.. table:: ``clk`` at the partition's registers, from its pin (first full sign-off pass)
+.. table:: ``clk`` at the partition's registers, from its pin
 
-   ==============================================  =======  =======  =======
-   figure                                          SS       TT       FF
-   ==============================================  =======  =======  =======
-   mean insertion delay                            210 ps   149 ps   116 ps
-   largest offset of a port register from it       12.1 ps  10.2 ps  9.0 ps
-   ==============================================  =======  =======  =======
+   ==============================================  ========  ========  ========
+   figure                                          SS        TT        FF
+   ==============================================  ========  ========  ========
+   mean insertion delay                            199.1 ps  141.2 ps  109.7 ps
+   largest offset of a port register from it       9.9 ps    7.7 ps    8.1 ps
+   ==============================================  ========  ========  ========
 
-The partition has 136 port registers. Its skew is 25 ps at SS and its
-clock slew at most 33 ps at TT.
+The partition has 136 port registers. Its skew is 17.3 ps and its clock
+slew at most 32.1 ps at TT.
+
 The top's tree counts the insertion delay of each partition from its
 timing view and clocks the partition pins early by about that much. In the
 top's clock tree stage (``make cts-top``) the partition pins are clocked at
-a mean of 398.7 ps and the band's registers at 610.6 ps at SS, 212 ps
-apart, and at 233.7 ps and 346.8 ps at FF, 113 ps apart.
+a mean of 390.7 ps and the band's registers at 574.1 ps at SS, 183 ps
+apart, and at 228.7 ps and 329.2 ps at FF, 101 ps apart.
 
 At the top, ``clk`` enters on M5 at the middle of the north edge
-(x 306.54 um) and ``hclk`` on M4 at the east edge (y 120.2 um). The top's
+(x 303.08 um) and ``hclk`` on M4 at the east edge (y 118.86 um). The top's
 constraints give both clocks their period at the pin and no source
 latency. The level above must count the insertion delay in the table below.
 The two clocks are asynchronous and meet only in the register bridge's
 synchronizers.
 
-.. table:: Clocks of the top (second top sign-off)
+.. table:: Clocks of the top
 
    ========  ==========  ==========  =============  ===================  =====================
    clock     functional  scan shift  uncertainty    mean arrival at the  port registers from
                                      setup / hold   registers, SS / TT   the mean, SS
                                                     / FF
    ========  ==========  ==========  =============  ===================  =====================
-   ``clk``   1.0 ns      10 ns       30 / 8 ps      546 / 392 / 305 ps   4.4 ps
-   ``hclk``  2.5 ns      10 ns       75 / 8 ps      137 / 98 / 76 ps     1.4 ps
+   ``clk``   1.0 ns      10 ns       30 / 8 ps      507 / 365 / 285 ps   4.6 ps
+   ``hclk``  2.5 ns      10 ns       75 / 8 ps      105 / 75 / 59 ps     0.7 ps
    ========  ==========  ==========  =============  ===================  =====================
 
 Resets
@@ -226,13 +239,13 @@ the shifted data once. The reset synchronizers and the first stages of the
 clock-domain synchronizers are outside the chains. The top's scan ports
 lie on its west edge.
 
-.. table:: Scan chains (``make scan-sim-chan``, ``make scan-sim-top``)
+.. table:: Scan chains (closure pair, ``make scan-sim-chan``, ``make scan-sim-top``)
 
    ==========  ========================  ========  =====  =======
    top bit     chain                     clock     flops  inverts
    ==========  ========================  ========  =====  =======
-   ``2n``      bit 0 of ``u_chan<n>``    ``clk``   3,499  once
-   ``2n+1``    bit 1 of ``u_chan<n>``    ``clk``   3,500  no
+   ``2n``      bit 0 of ``u_chan<n>``    ``clk``   3,353  once
+   ``2n+1``    bit 1 of ``u_chan<n>``    ``clk``   3,354  no
    ``16``      the top's core chain      ``clk``   2,891  once
    ``17``      the top's fabric chain    ``hclk``  99     once
    ==========  ========================  ========  =====  =======
@@ -247,11 +260,11 @@ Power
 -----
 
 Each level has a grid of its own. The partition's supply pins are its M6
-straps, 0.288 um wide, in VSS and VDD pairs at a pitch of 5.824 um for each
+straps, 0.288 um wide, in VSS and VDD pairs at a pitch of 5.760 um for each
 net, and none lies in the corridor. The level above crosses them with M7
 straps and joins them through V6 cuts at a pitch of 0.34 um, because the
 default via arrays stand closer than the kit's deck allows. The top's M7
-straps come in VSS and VDD pairs, 0.544 um wide at a pitch of 10.985 um,
+straps come in VSS and VDD pairs, 0.544 um wide at a pitch of 10.862 um,
 with one pair on the centre line of each partition, and all eight
 partitions see the same grid. They run over the whole die and are the top's
 supply pins.
@@ -262,20 +275,20 @@ limit of 2.5% on each rail is therefore shared between the levels.
 
 .. table:: Static IR drop on each rail (estimates)
 
-   =========  ======  ======  ======  ===========================
+   =========  ======  ======  ======  ==================================
    level      share   VDD     VSS     run
-   =========  ======  ======  ======  ===========================
-   partition  1.0%    0.66%   0.69%   first full sign-off pass
-   top        1.5%    0.65%   0.85%   second top sign-off
-   both       2.5%    1.31%   1.53%
-   =========  ======  ======  ======  ===========================
+   =========  ======  ======  ======  ==================================
+   partition  1.0%    0.634%  0.665%  whole sign-off of the closure pair
+   top        1.5%    0.833%  0.948%  whole sign-off of the closure pair
+   both       2.5%    1.467%  1.613%
+   =========  ======  ======  ======  ==================================
 
 The analysis of each level is static and takes ideal supplies at the pins
-of that level. At the top each partition draws its 32.7 mW from one point
+of that level. At the top each partition draws its 32.1 mW from one point
 on each of its M6 straps, on its centre line. A drop in the chip's grid above
-the top's M7 pins is in neither share. The two levels together leave 1.19%
-of the limit on VDD and 0.97% on VSS. The top with its eight partitions
-takes 267.4 mW at TT on the testbench's workload run.
+the top's M7 pins is in neither share. The two levels together leave 1.033%
+of the limit on VDD and 0.887% on VSS. The top with its eight partitions
+takes 262.9 mW at TT on the testbench's workload run.
 
 Port budgets
 ------------
@@ -286,38 +299,49 @@ output comes from a register. The delays count from the mean arrival of
 and clock gates left out. A ``BUFx4_ASAP7_75t_R`` drives each input and
 each output sees 4 fF.
 
-.. table:: Partition port budgets (ps)
+.. table:: Partition port budgets, min / max (ps)
 
-   ================  ===  ====  =============  =============  =============
-   port              dir  bits  functional     scan shift     revised
-                                min / max      min / max
-   ================  ===  ====  =============  =============  =============
+   ================  ===  ====  =============  =============  ===========  ===========
+   port              dir  bits  first budget   first budget   revised      revised
+                                functional     scan shift     functional   scan shift
+   ================  ===  ====  =============  =============  ===========  ===========
    ``clk``           in   1     clock, 1.0 ns  clock, 10 ns
-   ``rst_n``         in   1     0 / 700        0 / 7,000      (final run)
-   ``chip_valid``    in   1     0 / 700        0 / 7,000      (final run)
-   ``chip_i``        in   8     0 / 700        0 / 7,000      (final run)
-   ``chip_q``        in   8     0 / 700        0 / 7,000      (final run)
-   ``frame_start``   in   1     0 / 700        0 / 7,000      (final run)
-   ``frame_number``  in   16    0 / 700        0 / 7,000      (final run)
-   ``reg_write``     in   1     0 / 700        0 / 7,000      (final run)
-   ``reg_read``      in   1     0 / 700        0 / 7,000      (final run)
-   ``reg_addr``      in   6     0 / 700        0 / 7,000      (final run)
-   ``reg_wdata``     in   32    0 / 700        0 / 7,000      (final run)
-   ``reg_rdata``     out  32    0 / 700        0 / 7,000      (final run)
-   ``dec_valid``     out  1     0 / 700        0 / 7,000      (final run)
-   ``dec_data``      out  32    0 / 700        0 / 7,000      (final run)
-   ``dec_last``      out  1     0 / 700        0 / 7,000      (final run)
-   ``dec_ready``     in   1     0 / 700        0 / 7,000      (final run)
-   ``scan_en``       in   1     0 / 700        0 / 7,000      (final run)
-   ``scan_in``       in   2     0 / 700        0 / 7,000      (final run)
-   ``scan_out``      out  2     0 / 700        0 / 7,000      (final run)
-   ================  ===  ====  =============  =============  =============
+   ``rst_n``         in   1     0 / 700        0 / 7,000      -5 / 435     -5 / 435
+   ``chip_valid``    in   1     0 / 700        0 / 7,000      -5 / 390     -5 / 390
+   ``chip_i``        in   8     0 / 700        0 / 7,000      -5 / 505     -5 / 505
+   ``chip_q``        in   8     0 / 700        0 / 7,000      -5 / 455     -5 / 455
+   ``frame_start``   in   1     0 / 700        0 / 7,000      -5 / 295     -5 / 295
+   ``frame_number``  in   16    0 / 700        0 / 7,000      -5 / 475     -5 / 475
+   ``reg_write``     in   1     0 / 700        0 / 7,000      -5 / 390     -5 / 390
+   ``reg_read``      in   1     0 / 700        0 / 7,000      -5 / 330     -5 / 330
+   ``reg_addr``      in   6     0 / 700        0 / 7,000      -5 / 395     -5 / 395
+   ``reg_wdata``     in   32    0 / 700        0 / 7,000      -10 / 385    -10 / 385
+   ``reg_rdata``     out  32    0 / 700        0 / 7,000      -10 / 395    -10 / 395
+   ``dec_valid``     out  1     0 / 700        0 / 7,000      -15 / 620    -15 / 620
+   ``dec_data``      out  32    0 / 700        0 / 7,000      -30 / 490    -30 / 490
+   ``dec_last``      out  1     0 / 700        0 / 7,000      -15 / 410    -15 / 410
+   ``dec_ready``     in   1     0 / 700        0 / 7,000      0 / 455      0 / 455
+   ``scan_en``       in   1     0 / 700        0 / 7,000      0 / 700      0 / 7,000
+   ``scan_in``       in   2     0 / 700        0 / 7,000      -40 / 550    -40 / 3,450
+   ``scan_out``      out  2     0 / 700        0 / 7,000      -25 / 600    -25 / 3,500
+   ================  ===  ====  =============  =============  ===========  ===========
 
-``scan_en`` carries a delay but no timed path. Bits 11, 15 and 24 to 31 of
+The first budget gave the outside 70% of the period on every port. It was
+revised exactly once, from flat timing of both levels (run record
+budget_revision), and the specification derives the margin (section Port
+budgets). Both modes' constraints of the partition and its sign-off
+configuration hold the revised budget. ``scan_en`` carries a delay but no
+timed path, and keeps its first budget. Bits 11, 15 and 24 to 31 of
 ``reg_wdata`` drive nothing inside the partition, because FRAME_CONFIG has
-no field there. In flat timing of both levels the least setup slack through
-a partition port over all eight positions is (final run) at SS, and the
-least hold slack (final run) at FF.
+no field there.
+
+In flat timing of the closure pair (``make flat-timing``) every port's
+outside part lies within its revised budget in all eight positions, both
+modes and both corners, and ``make budget-check`` fails if one does not.
+The closest is ``scan_out`` in the functional mode, 581.8 ps against 600 ps
+(``u_chan2``). The least setup slack through a partition port over all
+eight positions is 169.7 ps at SS (``scan_out``, ``u_chan2``), and the
+least hold slack 50.7 ps at FF (``reg_rdata``, ``u_chan7``).
 
 The top's budgets count from the mean arrival of their clock at the top's
 registers, with the same driver and load. The functional ports keep their
@@ -412,7 +436,7 @@ partition.
      - final layout merged with the kit's cells, the top's with the partition's
    * - LEF
      - ``scdma_chan.lef``
-     - abstract, in which the partition leaves the M6 corridor open and drops the obstructions that repeat a pin
+     - abstract, in which the partition leaves the M6 corridor open and drops the obstructions that repeat a pin, and each pin's exit lane is cut out of the obstructions and added to the pin
    * - Liberty
      - ``scdma_chan_ss.lib``, ``scdma_chan_tt.lib``, ``scdma_chan_ff.lib``
      - one corner a session, from the functional constraints without the port driver, which would otherwise be counted into each arc
@@ -441,8 +465,22 @@ To rebuild the views, check out the commit that the manifest names and run
 ``make handoff``. Each stage is stamped by its content and reruns only when
 that changes. The target fails if a view is missing or belongs to the
 other level. ``make signoff`` rebuilds both levels from a clean
-checkout and runs the sign-off command on each. The databases handed over
-gave (final run) at the partition and (final run) at the top.
+checkout and runs the sign-off command on each.
+
+The whole sign-off of the closure pair, on the databases handed over,
+ended SIGNOFF FAIL at both levels, so neither level is signed off. The
+partition passed 28 checks and failed only the record check, because the
+recorded sign-off figures are still those of an earlier build with the
+first outline, and six of them (die, core and cell area, synthesized
+cells, timed endpoints and wire length) differ by more than 2%. The top
+passed 27 checks and failed three. Its routing check found 32 M5
+end-of-line keep-out markers, two at the ``clk`` pin and two at the
+``scan_in[1]`` pin of each partition, where the top's wire ends at the
+inner end of the exit lane, 0.4 um inside the outline, beside the
+partition's obstruction. Its levels check fails because the partition's
+verdict is FAIL, and its record check fails on die area, cell area and
+wire length. The section Sign-off of the verification document gives each
+check of both runs.
 
 Estimates
 ---------

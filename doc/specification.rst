@@ -458,39 +458,49 @@ Partition outline
 
 The partition is a rectangle of aspect 1.4, wider than tall, whose core is
 filled to 54% by its standard cells and macros together. The floorplan
-stage derives the core area from the synthesized netlist (``make
-synth-chan``, 26,010 cells at 12 lanes).
+stage derives the core area from the synthesized netlist. The closure pair
+is the pair of partition and top layouts on which the port budgets were
+revised and which the whole sign-off runs checked (run record
+closure_pair). Its figures below name the make target that produced them.
+The outline was
+derived from the synthesis of the 12-lane RTL against the first port budget
+(``make synth-chan``, 25,043 cells) and is now frozen. Later syntheses are
+placed in the same outline, and the floorplan stage reports the outline
+that they would give beside the frozen one.
 
-.. table:: Partition core area
+.. table:: Partition core area (um2)
 
-   ============================================  ===========
-   item                                          area (um2)
-   ============================================  ===========
-   standard cells after synthesis                3,984
-   scan flops in place of plain flops            510
-   clock tree, hold and repair buffers (10%)     449
-   three ``fakeram_256x64`` of 16.72 x 42 um     2,107
-   one ``fakeregfile_128x64`` of 8.36 x 33.6 um  281
-   cells and macros                              7,331
-   core at 54% (7,331 / 0.54)                    13,576
-   ============================================  ===========
+   ============================================  =============  ============
+   item                                          at the freeze  closure pair
+   ============================================  =============  ============
+   standard cells after synthesis                3,830          3,804
+   scan flops in place of plain flops            489            489
+   clock tree, hold and repair buffers (10%)     432            429
+   three ``fakeram_256x64`` of 16.72 x 42 um     2,107          2,107
+   one ``fakeregfile_128x64`` of 8.36 x 33.6 um  281            281
+   cells and macros                              7,138          7,110
+   core at 54%                                   13,218         13,166
+   ============================================  =============  ============
 
 The scan term is the area difference between each flop and its scan twin.
 With a core margin ``m`` of 2.16 um, the die height ``h`` solves
-``(1.4 h - 2 m)(h - 2 m) = 13,576 um2``, which gives ``h`` = 102.18 um.
+``(1.4 h - 2 m)(h - 2 m) = 13,218 um2``, which gives ``h`` = 100.87 um.
 The height is rounded to a multiple of 0.54 um (two rows), so that the top
 and bottom rails belong to opposite nets, and the width, 1.4 times the
-height, to the 0.432 um placement grid.
+height, to the 0.432 um placement grid. The closure pair was synthesized
+against the revised port budget (24,772 cells). Its netlist would give a
+die of 140.832 x 100.440 um, and it fills the frozen core to 53.7% by the
+same count.
 
-.. table:: Partition outline
+.. table:: Partition outline (closure pair, ``make final-chan``)
 
    ===============  ===============================
    figure           value
    ===============  ===============================
-   die              142.992 x 102.060 um
-   aspect           1.401
+   die              141.264 x 100.980 um, 14,265 um2
+   aspect           1.399
    core margin      2.16 um on every side
-   core             138.672 x 97.740 um, 13,554 um2
+   core             136.944 x 96.660 um, 13,237 um2
    utilization      54% after routing (52% placed)
    ===============  ===============================
 
@@ -502,7 +512,7 @@ Macros
 
 Every signal pin of ``fakeram_256x64`` lies on M4 along one of its 42 um
 sides. A quarter turn would face the pins south, but the three chip macros
-would then take 126 um of the 139 um core width on their own, and their M4
+would then take 126 um of the 137 um core width on their own, and their M4
 supply bars would run across the M4 routing direction. The macros are
 therefore placed in R0 or MY only.
 
@@ -522,7 +532,7 @@ and close to the ``dec_*`` pins.
    ``u_chip_store.u_ram0.u_macro``     ``fakeram_256x64``      MY      2.160, 56.160    east, channel 1
    ``u_chip_store.u_ram1.u_macro``     ``fakeram_256x64``      R0      37.584, 56.160   west, channel 1
    ``u_chip_store.u_ram2.u_macro``     ``fakeram_256x64``      R0      73.008, 56.160   west, channel 2
-   ``u_decoder.u_decisions.u_macro``   ``fakeregfile_128x64``  R0      132.192, 2.160   west
+   ``u_decoder.u_decisions.u_macro``   ``fakeregfile_128x64``  R0      130.464, 2.160   west
    ==================================  ======================  ======  ===============  ================
 
 Every macro has a halo of 2.16 um. A row shorter than 14 um beside a macro
@@ -548,14 +558,23 @@ centre to centre, because the top's router can't reach an M3 pin and an M5
 pin at the same x. The floorplan stage stops if two pins are closer than
 0.096 um edge to edge. No pin lies within 6 um of a corner.
 
-.. table:: Pin groups on the south edge (final layout of ``make final-chan``)
+Each pin's wire leaves it straight. Within 0.4 um of the pin edge, M3 and M5
+are blocked except for an exit lane over each pin of that layer, with the
+72 nm wide-metal spacing on either side, and M2, M4 and M6 are closed, so
+no via sits at a pin. Without the lanes the partition's own wire jogged
+along the edge above an M5 pin (``reg_rdata[29]``) and came too close to
+the top's wire landing on it, one router violation in each of the eight
+partitions (run record closure_pair). The abstract that the top reads has each lane cut out of its
+obstructions and the lane's column added to the pin.
+
+.. table:: Pin groups on the south edge (closure pair, final DEF of ``make final-chan``)
 
    ================================================================  ====  ============  ======
    group                                                             pins  x (um)        layers
    ================================================================  ====  ============  ======
-   ``chip_*``, ``frame_*``, ``reg_*``, ``rst_n`` and ``scan_*``      112   32.1 to 64.1  M3, M5
-   ``clk``                                                           1     71.484        M5
-   ``dec_*``                                                         35    83.2 to 93.0  M3, M5
+   ``chip_*``, ``frame_*``, ``reg_*``, ``rst_n`` and ``scan_*``      112   24.1 to 56.0  M3, M5
+   ``clk``                                                           1     70.620        M5
+   ``dec_*``                                                         35    77.7 to 87.5  M3, M5
    ================================================================  ====  ============  ======
 
 The west group takes 56 pairs, 32.3 um, within the west 45% of the edge.
@@ -568,22 +587,22 @@ M6 corridor
 A neighbour's MAC-side bus crosses the array on M6. The partition
 therefore leaves one third of its M6 tracks to the top, as one horizontal
 corridor across its full width that holds no signal, clock or supply shape
-of the partition. The die height holds 1,594 M6 tracks at a pitch of
-0.064 um, and a third, rounded up, is 532 tracks. The corridor is centred,
-with 531 tracks below it and 531 above.
+of the partition. The die height holds 1,577 M6 tracks at a pitch of
+0.064 um, and a third, rounded up, is 526 tracks. The corridor is centred,
+with 525 tracks below it and 526 above.
 
 .. table:: M6 corridor, in the partition's own frame
 
    ===========  ==========================
    figure       value
    ===========  ==========================
-   y            33.984 to 68.032 um
-   height       34.048 um, 532 tracks
-   x            0 to 142.992 um
+   y            33.600 to 67.264 um
+   height       33.664 um, 526 tracks
+   x            0 to 141.264 um
    ===========  ==========================
 
 Because the corridor is centred, an MX copy has it at the same height,
-within 0.05 um, as an R0 copy. The partition's router sees a blockage over
+within 0.12 um, as an R0 copy. The partition's router sees a blockage over
 it. The abstract view that the top reads leaves it open.
 
 Top floorplan
@@ -599,37 +618,38 @@ rows. The die follows from the partition outline.
    ======  ===========================================  ==========
    axis    sum                                          um
    ======  ===========================================  ==========
-   width   2 x 4.32 + 4 x 142.992 + 3 x 10.8             613.008
-   height  2 x 5.94 + 2 x 102.060 + 30.24                246.240
+   width   2 x 4.32 + 4 x 141.264 + 3 x 10.8             606.096
+   height  2 x 4.86 + 2 x 100.980 + 30.24                241.920
    ======  ===========================================  ==========
 
 The west and east margins are 4.32 um. The north and south margins start
-at 4.32 um and grow to 5.94 um, so that the band's edges and the die's
+at 4.32 um and grow to 4.86 um, so that the band's edges and the die's
 edge fall on the 2.16 um row grid. The channels between partitions in a
 row are 10.8 um wide, under the 12 um limit, and give a column pitch of
-153.792 um on the 0.432 um grid. Channels and margins hold no rows, since rows that short
+152.064 um on the 0.432 um grid. Channels and margins hold no rows, since rows that short
 would get no taps, so all of the top's cells stand in the band. The
 channel between the second and third columns carries ``clk``, ``rst_n``
 and ``frame_strobe`` down from the north edge.
 
-The band runs from y 108.00 to 138.24 um, 14 rows of 2.16 um. Its height is
+The band runs from y 105.84 to 136.08 um, 14 rows of 2.16 um. Its height is
 set by the wires that run along it. At each channel the place stage
 (``make place-top``) counts the nets that cross the band against the band's
 M4 and M6 tracks (630 + 472 = 1,102).
 
-.. table:: Nets along the band (``make place-top``)
+.. table:: Nets along the band (closure pair, ``make place-top``)
 
    =====================  ====  ===================
    cut                    nets  share of the tracks
    =====================  ====  ===================
-   west channel           236   21%
-   middle channel         398   36%
-   east channel           276   25%
+   west channel           271   25%
+   middle channel         321   29%
+   east channel           291   26%
    =====================  ====  ===================
 
 The busiest cut is the middle one, not the east end as first estimated.
-At global routing the tightest routing cells near the middle were filled
-to 105 to 109%, so the band was kept at 30.24 um.
+In the closure pair's global routing of the top (``make route-top``) the
+tightest routing cell, at x 276 um in the band, was filled to 98% of what
+detailed routing can fill, so the band keeps its 30.24 um.
 
 ``clk`` lies at the middle of the north edge on M5, with ``rst_n`` and
 ``frame_strobe`` within 4 um of it. ``chip_*`` and ``scan_*`` lie on the
@@ -654,8 +674,11 @@ register tree and fed from the same net, so that it shares that leaf's
 latency. Hanging the SRAM pins straight on the leaf nets broke the 60 ps
 clock-slew limit on 76 pins.
 
-In the clock tree stage (``make cts-chan``) the latency from the pin is
-227 to 249 ps and the skew 22 ps.
+In the closure pair's clock tree stage (``make cts-chan``) the latency from
+the pin is 212 to 229 ps and the skew 17.4 ps. The whole sign-off of the
+closure pair puts the mean arrival at the partition's registers at 199 ps at
+SS, 141 ps at TT and 110 ps at FF, and the 136 port registers within 10 ps
+of it.
 
 The port budgets count from the mean clock arrival at the partition's
 registers, so the constraints are read again once the tree is built, ahead
@@ -681,17 +704,23 @@ outward to 5 ps. ``scan_en`` is held constant in both modes, has no timed
 path and keeps its first budget.
 
 The margin is 30 ps. It covers what moves between the layouts that flat
-timing reads and those that are signed off after the revision. The top is
-rebuilt on the partition's new timing views, so its tree reaches each
-partition at a new time; within one top build the mean arrival at the
-partition registers already differs by up to 6 ps between instances. The
-partition is closed again against the new budget, which moves the mean
-arrival at its own registers by a few ps. The report takes each pin's
-worst time over both transitions and every path through it, up to 5 ps
-away from the worst path's own figure, and counts the 0.3 ps to 1.5 ps of
-wire across the pin as outside on the late side. These add to about
-25 ps, and the margin rounds them up to the core clock's setup
-uncertainty.
+timing reads and those that are signed off after the revision. An outside
+part is counted against the partition's own mean clock arrival, so a shift
+of the whole top tree moves launch and capture alike and cancels. What does
+not cancel is the partition's own latency from its clock pin to its
+registers, which changes when the partition is closed again against the new
+budget, and the skew between the band's registers and the partition clock
+pins in the rebuilt top, which the mean arrival at the partition registers
+shows to differ by up to 6 ps between the instances of one build. The
+report takes each pin's worst time over both transitions and every path
+through it, up to 5 ps away from the worst path's own figure, and counts
+the 0.3 ps to 1.5 ps of wire across the pin as outside on the late side.
+With about 10 ps for the partition's latency these add to about 23 ps,
+and the margin rounds them up to the core clock's setup uncertainty. In
+the revision made (record "Port budget revision") the partition's mean
+arrival moved by 8.1 ps at SS between its sign-off runs before and after,
+and the least late gap between an outside part and its revised budget was
+18.2 ps.
 
 Top clock
 ~~~~~~~~~
@@ -705,17 +734,18 @@ each partition's insertion delay as the partition's timing view gives it,
 so the partition clock pins are clocked earlier than the band's
 registers by about that much.
 
-.. table:: Clock arrival at SS after the top's tree (``make cts-top``)
+.. table:: Mean clock arrival after the top's tree (closure pair, ``make cts-top``)
 
-   ======================  ===========
-   sinks                   arrival
-   ======================  ===========
-   partition clock pins    427 ps
-   band registers          640 ps
-   ======================  ===========
+   ======================  ========  ========
+   sinks                   SS        FF
+   ======================  ========  ========
+   partition clock pins    390.7 ps  228.7 ps
+   band registers          574.1 ps  329.2 ps
+   ======================  ========  ========
 
-The difference of 213 ps stands for the partition's own tree, which
-measured 227 to 249 ps in the partition's clock tree stage.
+The difference of 183 ps at SS stands for the partition's own tree as its
+timing view gives it. The tree measured 212 to 229 ps from the pin in the
+partition's clock tree stage.
 
 The top's port registers are the first registers behind ``chip_*`` and
 ``frame_strobe`` and the registers that drive ``mac_*``. They hang on the
@@ -725,11 +755,13 @@ version of the tree gave the port registers a balanced group of their own
 at their pins. Built that way, the group arrived at 421 ps against a mean of 645 ps,
 missed setup from ``mac_ready`` to ``mac_data`` by 37.9 ps (TNS -1,731 ps)
 and broke that rule. On the common tree, the tree stage's report
-(``cts.rpt``) puts the port registers within 1.4 ps below and 2.0 ps above
-the band registers' mean at SS, and within 1.8 ps below and 4.6 ps above
-it at FF. The tree's cells are kept through timing repair so that the port
-registers stay at the mean. The sign-off clocks check has not yet been run
-on the top.
+(``cts.rpt``) of the closure pair puts the port registers within 0.9 ps
+below and 6.8 ps above the band registers' mean at SS, and within 2.8 ps
+below and 6.4 ps above it at FF. The tree's cells are kept through timing
+repair so that the port registers stay at the mean. In the whole sign-off
+of the closure pair the top passes the clocks check: its 89 port registers
+on ``clk`` lie within 5.5 ps of the mean arrival at every corner, and its
+98 on ``hclk`` within 1.1 ps.
 
 ``hclk`` enters on the east edge and has a tree of its own, built in the
 same step, for the fabric side of the register bridge. The two clocks meet
@@ -742,7 +774,7 @@ Power
 Each level has its own grid, and the top's grid feeds the partitions'
 through their M6 supply pins.
 
-.. table:: Power grid
+.. table:: Power grid (closure pair, ``make floorplan-chan``, ``make floorplan-top``)
 
    =========  =====  ==============================  ==========  ==========
    level      layer  shape                           width (um)  pitch (um)
@@ -750,21 +782,29 @@ through their M6 supply pins.
    partition  M1     rails along the rows            0.018       row
    partition  M2     rails along the rows            0.018       row
    partition  M5     vertical straps                 0.216       5.184
-   partition  M6     horizontal straps, supply pins  0.288       5.824
+   partition  M6     horizontal straps, supply pins  0.288       5.760
    top        M1     rails along the band's rows     0.018       row
    top        M2     rails along the band's rows     0.018       row
-   top        M7     vertical strap pairs            0.544       10.985
+   top        M7     vertical strap pairs            0.544       10.862
    =========  =====  ==============================  ==========  ==========
 
 In the partition the rails join the M5 straps, and the M5 straps join the
-M6 straps. The SRAMs' M4 supply bars meet the M5 straps that cross them.
+M6 straps. The SRAMs' M4 supply bars meet the M5 straps that cross them
+through one row of cuts. The grid generator gives each of these vias an M4
+pad as tall as the bar (96 nm), which the deck forbids (M4.W.3) because the
+SRAMs have no layout for the pad to merge with. The floorplan stage
+therefore replaces each such via by one whose M4 pad is 24 nm, as tall as
+its cuts. In the closure pair it replaced 1,166 of them, and a query of the
+supply vias from M4 (``make via-arrays-chan``, run record closure_pair)
+found none with a 96 nm pad.
+
 No M6 strap or via to M6 is drawn inside the corridor, so the supply pins
 are the M6 straps above and below it, and the M5 straps carry the supply
 across it. The M6 pitch is derived from the corridor, so that a pair of
 straps stands 0.112 um clear of each of its edges and the M5 straps cross
-34.66 um on both nets. At the top the band's rails tie straight to the M7
-straps, which come in pairs at the column pitch divided by 14 (153.792 /
-14 = 10.985 um), one pair on every partition's centre line, so that all
+34.27 um on both nets. At the top the band's rails tie straight to the M7
+straps, which come in pairs at the column pitch divided by 14 (152.064 /
+14 = 10.862 um), one pair on every partition's centre line, so that all
 eight partitions see the same grid. The M7 straps
 run over the whole die and join the partitions' M6 straps through
 V6 cuts at a pitch of 0.34 um, because the default via arrays stand closer
@@ -776,17 +816,17 @@ top's straps, so the limit is shared between the levels.
 
 .. table:: Static IR drop on each of VDD and VSS
 
-   =========  ======  ======  ======  ==============================
+   =========  ======  ======  ======  ==================================
    level      limit   VDD     VSS     run
-   =========  ======  ======  ======  ==============================
-   partition  1.0%    0.66%   0.69%   power and drop checks, ir_grid
-   top        1.5%    0.65%   0.85%   power and drop checks, ir_grid
-   total      2.5%    1.31%   1.54%
-   =========  ======  ======  ======  ==============================
+   =========  ======  ======  ======  ==================================
+   partition  1.0%    0.634%  0.665%  whole sign-off of the closure pair
+   top        1.5%    0.833%  0.948%  whole sign-off of the closure pair
+   total      2.5%    1.467%  1.613%
+   =========  ======  ======  ======  ==================================
 
 The analysis takes 3 mW for each ``fakeram_256x64`` and 2 mW for each
 ``fakeregfile_128x64`` on top of their Liberty power, and counts each
-partition at its own run's 32.7 mW, so every figure is an estimate. At the
+partition at its own run's 32.1 mW, so every figure is an estimate. At the
 top, a partition's current is drawn from one point on each of its M6
 straps, on its centre line, which is why the M7 pairs sit on those lines.
 With the first grids the drop was 1.18% and 1.37% in the partition and

@@ -71,8 +71,10 @@ via whose bottom is on M4:
 
 The partition's IR drop with half the cuts at the bars stayed at 0.671%
 (sign-off ir, limit 1.0%), and its sign-off DRC passed on its sample of 36
-of 165 windows. Six more draws of the partition's DRC (``--seed`` 1 to 6)
-are listed in the run table.
+of 165 windows. Five more draws of the partition's DRC alone
+(``signoff run --only drc --seed`` 1 to 5) passed as well, each on 36
+windows, with no M4.W.3 marker; a sixth was stopped to free the machine for
+the final run. How far the draws overlap was not measured.
 
 Pin exits
 ---------

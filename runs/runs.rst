@@ -128,3 +128,73 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 2,529 markers (M4.W.3), 0 router
      - die 150,947 um2
      - signoff_first_pass
+   * - unused registers removed
+     - partition
+     - synthesis
+     - about 0
+     -
+     -
+     -
+     -
+     - 25,043 cells, 6,707 registers
+     - closure_pair
+   * - frozen outline, bar vias, pin exits
+     - partition, top
+     - GDS
+     - +32.3 / +82.3
+     - 0
+     - +6.6 / +11.8
+     - 0
+     - 0 router (8 at the top before the pin exits)
+     - die 14,265 / 146,627 um2
+     - closure_pair
+   * - budget before revision
+     - both, flat
+     - flat timing
+     - +25.8
+     - 0
+     - +9.6
+     -
+     -
+     -
+     - budget_before
+   * - sign-off of the pair before revision
+     - partition
+     - sign-off, record only failing
+     - +30.7
+     - 0
+     - +9.4
+     - 0
+     - 0, IR 0.67%
+     - die 14,265 um2
+     - closure_pair
+   * - budget revised, first top
+     - both, flat
+     - flat timing, 2 ports over budget
+     - +32.1
+     - 0
+     - +9.4
+     - 0
+     - 16 router shorts, then 0
+     - as above
+     - budget_revision
+   * - column regions in the top
+     - top, flat
+     - flat timing, budget holds
+     - +32.1 / +102.0
+     - 0
+     - +9.4 / +10.7
+     - 0
+     - 0 router
+     - as above
+     - budget_revision
+   * - whole sign-off of the closure pair
+     - partition, top
+     - sign-off: partition all but record; top all but routing, levels, record
+     - +46.1 / +103.7
+     - 0
+     - +9.3 / +11.4
+     - 0
+     - 0 DRC; 32 routing markers at the top's clock pins
+     - die 14,265 / 146,627 um2
+     - closure_pair
