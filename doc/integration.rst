@@ -467,20 +467,12 @@ that changes. The target fails if a view is missing or belongs to the
 other level. ``make signoff`` rebuilds both levels from a clean
 checkout and runs the sign-off command on each.
 
-The whole sign-off of the closure pair, on the databases handed over,
-ended SIGNOFF FAIL at both levels, so neither level is signed off. The
-partition passed 28 checks and failed only the record check, because the
-recorded sign-off figures are still those of an earlier build with the
-first outline, and six of them (die, core and cell area, synthesized
-cells, timed endpoints and wire length) differ by more than 2%. The top
-passed 27 checks and failed three. Its routing check found 32 M5
-end-of-line keep-out markers, two at the ``clk`` pin and two at the
-``scan_in[1]`` pin of each partition, where the top's wire ends at the
-inner end of the exit lane, 0.4 um inside the outline, beside the
-partition's obstruction. Its levels check fails because the partition's
-verdict is FAIL, and its record check fails on die area, cell area and
-wire length. The section Sign-off of the verification document gives each
-check of both runs.
+The databases handed over are those of one ``make signoff`` run on a clean
+checkout of commit ``69ed017``, which gave SIGNOFF PASS for
+``scdma_chan`` (28 checks) and for ``scdma_top`` (29 checks), with every
+project check passing (run record release). The manifests name that
+commit. The section Sign-off of the verification document gives each check
+of both runs.
 
 Estimates
 ---------

@@ -198,3 +198,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 DRC; 32 routing markers at the top's clock pins
      - die 14,265 / 146,627 um2
      - closure_pair
+   * - final sign-off run
+     - partition, top
+     - sign-off, PASS at both levels
+     - +46.1 / +101.7
+     - 0
+     - +9.3 / +9.2
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2
+     - release

@@ -2,32 +2,32 @@ name,figure,value
 scdma_chan,bench_despread_cycles,21888
 scdma_chan,bench_frame_latency_cycles,22167
 scdma_chan,bench_lanes,12
-scdma_chan,cell_area_um2,4894.45
-scdma_chan,core_area_um2,13553.8
-scdma_chan,die_area_um2,14593.8
+scdma_chan,cell_area_um2,4694.67
+scdma_chan,core_area_um2,13237
+scdma_chan,die_area_um2,14264.8
 scdma_chan,excepted_endpoints,0
 scdma_chan,exceptions,2
-scdma_chan,hold_slack_ns,0.00904
+scdma_chan,hold_slack_ns,0.009337
 scdma_chan,period_ns,1
-scdma_chan,power_mw,32.6747
-scdma_chan,setup_slack_ns,0.040987
-scdma_chan,synth_cells,26006
-scdma_chan,timed_endpoints,28786
-scdma_chan,wire_length_um,141656
+scdma_chan,power_mw,32.1151
+scdma_chan,setup_slack_ns,0.046132
+scdma_chan,synth_cells,24768
+scdma_chan,timed_endpoints,27618
+scdma_chan,wire_length_um,131133
 scdma_top,bench_despread_cycles,21888
 scdma_top,bench_frame_latency_cycles,22167
 scdma_top,bench_lanes,12
-scdma_top,cell_area_um2,2129.86
-scdma_top,core_area_um2,18276.1
+scdma_top,cell_area_um2,2108.11
+scdma_top,core_area_um2,18067.1
 scdma_top,despread_lane_cycles,262656
-scdma_top,die_area_um2,150947
+scdma_top,die_area_um2,146627
 scdma_top,excepted_endpoints,320
 scdma_top,exceptions,14
-scdma_top,hold_slack_ns,0.006534
+scdma_top,hold_slack_ns,0.009167
 scdma_top,max_delays_ns,1
 scdma_top,period_ns,1
-scdma_top,power_mw,267.398
-scdma_top,setup_slack_ns,0.10443
+scdma_top,power_mw,262.719
+scdma_top,setup_slack_ns,0.10165
 scdma_top,synth_cells,9451
 scdma_top,timed_endpoints,13304
-scdma_top,wire_length_um,191437
+scdma_top,wire_length_um,199990
