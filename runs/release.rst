@@ -70,3 +70,29 @@ so timing through them, power and IR drop are estimates. The kit has no
 LVS deck, so LVS traced metal and vias to the cells' pins. The frozen,
 rebuilt, antenna and faults checks had nothing to judge. The mutants that
 survive are listed in the verification document.
+
+Release run
+-----------
+
+A fresh clone of the release commit ``7ca0aa3`` (tag ``v1.0``), which adds
+to ``69ed017`` only the records of the sign-off run, with an empty build
+folder, ran::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+
+It built both levels again, applied the release bars of the sign-off
+command at both levels, under which nothing may be open and the figures
+must lie within 2% of the record, and ran every project check. It took
+53 minutes.
+
+::
+
+   SIGNOFF PASS scdma_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scdma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   budget_record: every outside part lies within its budget and every slack through a port is positive, in every instance, mode and corner
+   own checks: all passed
+
+The builds came out as in the sign-off run: every figure of both levels
+equals the recorded one (setup +46.1 ps and +101.7 ps, hold +9.3 ps and
++9.2 ps, 24,768 and 9,451 synthesized cells, 14,265 and 146,627 um2). The
+hand-off manifests name commit ``7ca0aa3`` with a clean tree.

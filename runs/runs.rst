@@ -208,3 +208,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - die 14,265 / 146,627 um2
      - release
+   * - release run (v1.0)
+     - partition, top
+     - sign-off with release bars, PASS at both levels
+     - +46.1 / +101.7
+     - 0
+     - +9.3 / +9.2
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2
+     - release
