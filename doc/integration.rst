@@ -411,10 +411,10 @@ hold check. ``scan_en`` is held constant in both modes. ``hburst``,
 bus, which in a system with this slave alone is ``hreadyout``. One access
 at a time crosses to the core, and each register access has wait states.
 
-The constraints of both levels read the sign-off command's SDC helpers,
+The constraints of both levels read the sign-off command's SDC procedures,
 whose ``at_mean_arrival`` sets each delay against the register clock pin
 nearest the mean arrival once the tree is built. A timer that reads them
-needs those helpers installed.
+needs those procedures installed.
 
 Hand-off views
 --------------
