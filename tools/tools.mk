@@ -12,8 +12,9 @@ PNR := laypnr
 # (STA-1140); the fast RVT library of simple gates gives XOR2 and XNOR2 an arc group that the
 # slow one lacks, and its conditional arcs still time them (STA-1122); end checks time every
 # scene, so a command without one takes the first (STA-1556); the router leaves the LEF's
-# density rules to the DRC deck (DRT-9890)
-PNR_ALLOW ?= STA-1140,STA-1122,STA-1556,DRT-9890
+# density rules to the DRC deck (DRT-9890); the ECO stages read each mode's constraints in turn,
+# and the second file defines the clock anew (STA-9735)
+PNR_ALLOW ?= STA-1140,STA-1122,STA-1556,DRT-9890,STA-9735
 PNR_RUN = $(PNR) --no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 PNR_HOOKS := tools/pnr_hooks.tcl
 
@@ -58,3 +59,26 @@ EQUIV_DROP_PORTS := scan_out
 
 comma := ,
 space := $(empty) $(empty)
+
+# points at which two netlists of one design differ, registers paired by name; the list is
+# empty when they are equivalent, and anything but a verdict fails
+# $(1) golden netlist, $(2) candidate netlist, $(3) top, $(4) liberty, $(5) work folder (no link
+# in its path), $(6) list of points
+define netlist_diff
+	rm -rf $(5) && mkdir -p $(5)/in
+	cp $(1) $(5)/in/golden.v
+	cp $(2) $(5)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(3)'"; \
+	  echo "verilog_design2_top: '$(3)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(4),'$(lib)')))]"; \
+	  echo "clock: ['clk']"; \
+	  echo "registers: paired"; \
+	  echo "max_reported_differences: 100000"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(5)/job.yaml
+	cd $(5) && { $(EQUIV) --config job.yaml > equiv.out 2>&1 && echo 0 > exit_code || echo $$? > exit_code; }
+	python3 tools/equiv_points.py $(5)/report.json $(5)/exit_code > $(6)
+endef
