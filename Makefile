@@ -133,7 +133,7 @@ $(eval $(call chan_stage,2_place,$(CHAN)/1_floorplan.odb,place,,FLOW_DB_IN=$(CHA
 $(eval $(call chan_stage,3_cts,$(CHAN)/2_place.odb,cts,,FLOW_DB_IN=$(CHAN)/2_place.odb))
 $(eval $(call chan_stage,4_groute,$(CHAN)/3_cts.odb,groute,,FLOW_DB_IN=$(CHAN)/3_cts.odb))
 $(eval $(call chan_stage,5_route,$(CHAN)/4_groute.odb,route,,FLOW_DB_IN=$(CHAN)/4_groute.odb))
-$(eval $(call chan_stage,5_1_eco,$(CHAN)/5_route.odb,eco,flow/common/eco.tcl,FLOW_DB_IN=$(CHAN)/5_route.odb))
+$(eval $(call chan_stage,5_1_eco,$(CHAN)/5_route.odb,eco,flow/common/eco.tcl flow/common/repair.tcl,FLOW_DB_IN=$(CHAN)/5_route.odb))
 $(eval $(call chan_stage,6_final,$(CHAN)/5_1_eco.odb,final,,FLOW_DB_IN=$(CHAN)/5_1_eco.odb))
 
 # pictures and the GDS by the open tools
@@ -205,4 +205,5 @@ equiv-chan: $(CHAN)/2_place.odb
 
 include flow/handoff.mk
 -include flow/top/top.mk
+include flow/eco1.mk
 -include scripts/checks.mk

@@ -62,7 +62,7 @@ $(eval $(call top_stage,1_floorplan,$(TOP)/synth/$(TOP_TOP).v,floorplan,flow/top
 $(eval $(call top_stage,2_place,$(TOP)/1_floorplan.odb,place,flow/top/scan.tcl,FLOW_DB_IN=$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_cts,$(TOP)/2_place.odb,cts,,FLOW_DB_IN=$(TOP)/2_place.odb))
 $(eval $(call top_stage,5_route,$(TOP)/3_cts.odb,route,,FLOW_DB_IN=$(TOP)/3_cts.odb))
-$(eval $(call top_stage,5_1_eco,$(TOP)/5_route.odb,eco,flow/common/eco.tcl,FLOW_DB_IN=$(TOP)/5_route.odb))
+$(eval $(call top_stage,5_1_eco,$(TOP)/5_route.odb,eco,flow/common/eco.tcl flow/common/repair.tcl,FLOW_DB_IN=$(TOP)/5_route.odb))
 $(eval $(call top_stage,6_final,$(TOP)/5_1_eco.odb,final,,FLOW_DB_IN=$(TOP)/5_1_eco.odb))
 
 picture-top: $(TOP)/reports/2_place.png
