@@ -150,7 +150,8 @@ divided by four.
    0x00    FRAME_CONFIG    0      10:4   RW     ``C``
    0x00    FRAME_CONFIG    0      14:12  RW     modulation code
    0x00    FRAME_CONFIG    0      23:16  RW     gain ``g``
-   0x04    STATUS          1      0      RO     a frame is being written
+   0x04    STATUS          1      0      RO     a frame is being written, from its
+                                                  first stored chip
    0x04    STATUS          1      1      RO     a frame is in despread
    0x04    STATUS          1      4:2    RO     completed frames waiting
    0x04    STATUS          1      5      RO     decoder or output busy
@@ -167,6 +168,34 @@ divided by four.
 
 Every field resets to 0 except STATUS bit 6, which is 1 from reset until the
 first ``frame_start``. Other indices read zero and ignore writes.
+
+STATUS bit 0 is set by a frame's first stored chip and cleared by the frame's
+last chip or by its drop. A ``frame_start`` alone never sets it, whatever the
+settings and whether or not the top has enabled the channel, and neither does
+a chip that is dropped as the frame's first (a ring drop or a settings drop).
+A chip or ``frame_start`` at the partition's pins in cycle ``n`` is in the
+input register in cycle ``n + 1``, and bits 0 and 6 show its effect from
+cycle ``n + 2``. Since a read returns the register as it stands in the cycle after its
+strobe, a ``reg_read`` of STATUS in cycle ``m`` sees, in bits 0 and 6, every
+chip and ``frame_start`` that was at the pins in cycle ``m - 1`` or earlier,
+and none from cycle ``m`` on.
+
+.. table:: STATUS bit 0 read near an event at the partition's pins in cycle n
+
+   ==========================================================  ================  ================
+   event in cycle ``n``                                        read in ``n``     read in ``n + 1``
+   ==========================================================  ================  ================
+   first stored chip, with no other frame being written        0                 1
+   last chip of the frame                                      1                 0
+   chip that finds its slot held, after stored chips           1                 0
+   ``frame_start`` that drops a short frame                    1                 0
+   ``frame_start`` that drops a short frame, with a chip       1                 1
+   chip dropped as the frame's first, for the ring or the      0                 0
+   settings
+   ==========================================================  ================  ================
+
+Release 1.0 shows bit 0 as 1 from every ``frame_start`` with settings in
+range until the frame's last chip or its drop.
 
 Contention
 ----------
@@ -198,6 +227,9 @@ Contention
                                                     earlier takes the old
    ``reg_read`` of a counter that changes in the    the order is free: the old or the new value
    cycle after the strobe
+   ``reg_read`` of STATUS with a chip or            bits 0 and 6 read as before the chip or
+   ``frame_start`` at the partition's pins in the   ``frame_start`` (see Channel registers)
+   same cycle
    CHANNEL_ENABLE write near a chip of the channel  the order is free for chips at the pin less than
                                                     40 ``clk`` cycles after the write's data phase
    ===============================================  ===============================================

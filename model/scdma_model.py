@@ -396,6 +396,41 @@ def partition_words(packets):
     return words
 
 
+# STATUS bit 0
+
+class PinCycle(NamedTuple):
+    frame_start: bool = False
+    chip: bool = False
+    read: bool = False
+    settings: tuple = (1, 32, QPSK)
+    # the ring check's outcome at a chip that begins an interval, given by the
+    # caller because it depends on the despread
+    slot_held: bool = False
+
+
+def status_frame_written(cycles):
+    bits = {}
+    writing = False
+    intervals = 0
+    stored = 0
+    for cycle, pins in enumerate(cycles):
+        # a read sees the chips and frame_starts of earlier cycles only
+        if pins.read:
+            bits[cycle] = int(writing and stored > 0)
+
+        if pins.frame_start:
+            writing = settings_valid(*pins.settings)
+            intervals = pins.settings[0]
+            stored = 0
+        if pins.chip and writing:
+            if stored % INTERVAL_CHIPS == 0 and pins.slot_held:
+                writing = False
+            else:
+                stored += 1
+                writing = stored < INTERVAL_CHIPS * intervals
+    return bits
+
+
 # top
 
 def packet_beats(channel, packet):
