@@ -36,6 +36,12 @@ step top-function signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/t
 step xcheck make xcheck
 step feed-latency make feed-latency
 
+# release 1.1: the ECO's patch applied to a copy of the released sources, and the bench on the
+# patched RTL with the patched testbench
+step eco1-patch make eco1-src
+step eco1-function signoff run signoff/scdma_chan_eco1.toml -j "$jobs" --out build/ci/eco1-function \
+  --only lock,design,bench
+
 # the partition's flow through global placement, with its floorplan, early and equivalence checks
 step chan-place make ci-chan
 

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Design description of a patched copy: every source and include folder that the copy holds is
+taken from the copy, the rest (models, cases) from the checkout."""
+
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("copy")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        candidate = os.path.join(args.copy, path)
+        return candidate if os.path.exists(candidate) else path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design.get("inc") or []]
+    bench = design.get("bench")
+    if bench:
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["inc"] = [moved(path) for path in bench.get("inc") or []]
+    print(json.dumps(design, indent=2))
+
+
+if __name__ == "__main__":
+    main()
