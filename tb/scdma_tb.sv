@@ -335,6 +335,7 @@ module scdma_tb;
   int order_first_run = 0;
 
   int unsigned last_chip_cycle [FRAMES][CHANNELS];
+  int unsigned frame_end_cycle [CHANNELS];
   int unsigned frame_done_cycle [FRAMES][CHANNELS];
   int minislots_seen [FRAMES][CHANNELS];
   // only the workload spaces its frames as a real chip rate would. The other runs queue frames back to back,
@@ -401,6 +402,8 @@ module scdma_tb;
     int latency;
     channel = int'(packet_channel);
     packets_seen++;
+    if (packet_header[0])
+      frame_end_cycle[channel] = at_cycle;
     frame = frame_index(packet_header[31:16]);
     if (frame < 0)
       return;
@@ -1224,7 +1227,7 @@ module scdma_tb;
   // forced into a macro that a stream is reading.
   task automatic test_c2k13;
     int lanes;
-    watchdog_cycles = 75000;
+    watchdog_cycles = 95000;
     read_lanes(lanes);
     apply_config(-1);
     wait_cycles(40);
@@ -1260,6 +1263,54 @@ module scdma_tb;
         check_despread(channel, lanes, frame_setting(8, channel), 0);
         check_channel_counts(channel, 3, int'(frame_number[8]), 32'd0, 32'd0);
       end
+
+    test_forced_phase(lanes);
+  endtask
+
+  // forced last word against a single read phase. Frames of K = 2 and C = 2 put every pass of frame A on slots 0 and
+  // 1, so macro 0 serves one stream, in read phase 0, and frame B's last word goes to slot 3 in macro 0 while A is
+  // in despread. Read phase 0 is due in one pass cycle of every four, so of four trials whose last chips are a cycle
+  // apart exactly one stalls. Holds for 12 to 14 lanes, where the last pass still reads slot 0.
+  task automatic test_forced_phase(input int lanes);
+    logic [31:0] value;
+    int passes;
+    int stalls;
+    passes = (256 + lanes - 1) / lanes;
+    stalls = 0;
+    capture_channel = 0;
+    for (int shift = 0; shift < 4; shift++) begin
+      pulse_core_reset(16);
+      settle_core();
+      wait_cycles(20);
+      write_register(channel_address(0, FRAME_CONFIG), 32'h0040_0021);
+      write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0001);
+      write_register(FRAME_LOAD_ADDRESS, 32'h0000_3000);
+      wait_cycles(WRITE_MARGIN);
+      capture_count = 0;
+      drive_stray_chips(0, 256, 1'b1);
+      wait_cycles(shift);
+      drive_stray_chips(0, 256, 1'b1);
+
+      // frame A ends about passes * 128 cycles after its last chip, and frame B then takes as long again
+      wait_cycles(passes * 128 - 256 + 600);
+      read_register(channel_address(0, DESPREAD_CYCLE), value);
+      if (value < 32'(passes * 128) || value > 32'(passes * 128 + 1))
+        report_error($sformatf("forced last word, shift %0d: DESPREAD_CYCLE of frame A is %0d, expected %0d or one more",
+                               shift, value, passes * 128));
+      else
+        stalls += int'(value) - passes * 128;
+      $display("forced last word, shift %0d: DESPREAD_CYCLE of frame A is %0d", shift, value);
+    end
+    if (stalls != 1)
+      report_error($sformatf("forced last words a cycle apart stalled %0d of four despreads, expected exactly one", stalls));
+    else
+      $display("forced last words a cycle apart into a macro with one read phase: one stall in four trials");
+
+    // frame B is still in despread, and its packets are not expected
+    pulse_core_reset(16);
+    settle_core();
+    capture_channel = -1;
+    capture_count = 0;
   endtask
 
   // same_config: channel 5 gets a copy of channel 2's chips and settings, so only the channel number tells
@@ -1338,7 +1389,7 @@ module scdma_tb;
     int channel;
     int lanes;
     int passes;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 130000;
     channel = 2;
     ready_percent = 0;
     read_lanes(lanes);
@@ -1380,6 +1431,146 @@ module scdma_tb;
     drive_frame(2, 0, 0);
     wait_for_output(10000);
     check_channel_counts(channel, 2, int'(frame_number[2]), 32'h0000_0001, 32'd0);
+
+    test_last_frame_read();
+  endtask
+
+  // one frame of channel 1 waits behind the blocked link, which opens some cycles after an even hclk edge. A read
+  // follows 800 hclk cycles after that edge, so only the opening moves the read against the frame's last beat,
+  // and the distance between them measures the distance between the read strobe and the frame's last word at the
+  // partition's pins up to a constant.
+  localparam int NO_DISTANCE = 1 << 30;
+
+  task automatic link_read_trial(input int open_delay, input int index, output logic [31:0] value,
+                                 output int distance);
+    int unsigned read_cycle;
+    int unsigned end_before;
+    int unsigned start;
+    ready_percent = 0;
+    drive_stray_chips(1, 128, 1'b1);
+    wait_cycles(1500);
+    end_before = frame_end_cycle[1];
+    @(negedge hclk iff hcycle % 2 == 0);
+    fork
+      begin
+        repeat (open_delay) @(posedge clk);
+        ready_percent = 100;
+      end
+      begin
+        repeat (800) @(negedge hclk);
+        read_cycle = cycle;
+        read_register(channel_address(1, index), value);
+      end
+    join
+    start = cycle;
+    while (frame_end_cycle[1] == end_before && cycle - start < 5000)
+      @(negedge clk);
+    distance = int'(read_cycle) - int'(frame_end_cycle[1]);
+    if (frame_end_cycle[1] == end_before) begin
+      report_error("a frame of channel 1 did not finish after the link opened");
+      distance = NO_DISTANCE;
+    end
+  endtask
+
+  // FRAMES_DONE and LAST_FRAME both change when a frame's last packet leaves. A counter read may return the old or
+  // the new count when the count changes in the cycle after the strobe, but LAST_FRAME is not a counter, so a read
+  // of it must show the frame from the earliest point at which a FRAMES_DONE read counts it.
+  task automatic test_last_frame_read;
+    logic [31:0] value;
+    int distance;
+    int delay;
+    int reference_delay;
+    int reference_distance;
+    int target;
+    int frames;
+    int newest;
+    int oldest;
+    bit newest_known;
+    bit oldest_known;
+    bit counted;
+    pulse_core_reset(16);
+    settle_core();
+    wait_cycles(20);
+    ready_percent = 100;
+    write_register(channel_address(1, FRAME_CONFIG), 32'h0040_0040);
+    write_register(CHANNEL_ENABLE_ADDRESS, 32'h0000_0002);
+    write_register(FRAME_LOAD_ADDRESS, 32'h0000_2000);
+    wait_cycles(WRITE_MARGIN);
+    capture_channel = 1;
+    capture_count = 0;
+
+    // earliest distance at which FRAMES_DONE counts the frame, by bisection
+    frames = 0;
+    newest_known = 0;
+    oldest_known = 0;
+    reference_delay = 20;
+    reference_distance = 0;
+    while (frames < 14 && !(newest_known && oldest_known && newest == oldest + 1)) begin
+      if (!newest_known && !oldest_known)
+        target = 0;
+      else if (!newest_known)
+        target = oldest + 32;
+      else if (!oldest_known)
+        target = newest > 0 ? 0 : newest - 32;
+      else
+        target = oldest + (newest - oldest) / 2;
+      delay = frames == 0 ? reference_delay : reference_delay + reference_distance - target;
+      if (delay < 0) begin
+        report_error($sformatf("FRAMES_DONE read %0d cycles from the last beat needs the link opened before the trial", target));
+        break;
+      end
+      link_read_trial(delay, FRAMES_DONE, value, distance);
+      if (distance == NO_DISTANCE)
+        break;
+      reference_delay = delay;
+      reference_distance = distance;
+      if (value !== 32'(frames) && value !== 32'(frames + 1))
+        report_error($sformatf("FRAMES_DONE read %0d cycles from the last beat of frame %0d gave %0d", distance,
+                               frames + 1, value));
+      counted = value === 32'(frames + 1);
+      if (frames > 0 || counted) begin
+        if (counted && (!newest_known || distance < newest)) begin
+          newest = distance;
+          newest_known = 1;
+        end
+        if (!counted && (!oldest_known || distance > oldest)) begin
+          oldest = distance;
+          oldest_known = 1;
+        end
+      end
+      frames++;
+    end
+    if (!(newest_known && oldest_known && newest == oldest + 1)) begin
+      report_error($sformatf("no FRAMES_DONE boundary found in %0d frames", frames));
+    end else begin
+      $display("FRAMES_DONE counts a frame from reads %0d cycles from its last beat, and not at %0d", newest, oldest);
+
+      // LAST_FRAME at that distance, with the frame number that the strobe of this trial takes
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        delay = reference_delay + reference_distance - newest;
+        link_read_trial(delay, LAST_FRAME, value, distance);
+        if (distance == NO_DISTANCE)
+          break;
+        reference_delay = delay;
+        reference_distance = distance;
+        frames++;
+        if (distance != newest)
+          continue;
+        if (value[15:0] !== 16'h2000 + 16'(frames - 1))
+          report_error($sformatf("LAST_FRAME read %0d cycles from the last beat of frame 0x%04h gave 0x%04h, where FRAMES_DONE already counts it",
+                                 distance, 16'h2000 + 16'(frames - 1), value[15:0]));
+        else
+          $display("LAST_FRAME read %0d cycles from the last beat of frame 0x%04h gave its number", distance,
+                   16'h2000 + 16'(frames - 1));
+        break;
+      end
+      if (distance != newest)
+        report_error($sformatf("no LAST_FRAME read at %0d cycles from a frame's last beat", newest));
+    end
+    wait_cycles(100);
+    check_channel_counts(1, frames, 16'h2000 + frames - 1, 32'd0, 32'd0);
+    capture_channel = -1;
+    capture_count = 0;
   endtask
 
   // core_reset: rst_n alone, once while a frame's chips arrive and once while a frame is decoded
@@ -2651,6 +2842,7 @@ module scdma_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expect_count[channel] = 0;
       expect_next[channel] = 0;
+      frame_end_cycle[channel] = 0;
     end
 
     if (test_name == "registers") begin
