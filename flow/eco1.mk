@@ -19,7 +19,7 @@ eco1_make = $(MAKE) --no-print-directory ECO1_LEVELS=1 CHAN=$(ECO1_CHAN) TOP=$(E
 # the rules below belong to the calling make only
 ifndef ECO1_LEVELS
 
-.PHONY: eco1-src eco1-chan eco1-top eco1 signoff-eco1 eco1-checks
+.PHONY: eco1-src eco1-chan eco1-top eco1 signoff-eco1 eco1-checks eco1-top-unchanged
 
 eco1-src: $(ECO1)/src.done
 
@@ -99,6 +99,11 @@ eco1-top: $(ECO1_TOP)/6_final.odb
 
 eco1: eco1-chan eco1-top
 
+# the top's layout is the released one, byte for byte
+eco1-top-unchanged: $(ECO1_TOP)/6_final.odb
+	@cmp $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
+	@echo "eco1: the top's DEF equals release 1.0's"
+
 # the ECO pair's own checks: flat timing, the revised budget, scan shift, the four-state check and
 # the chip-feed latency, on the patched RTL where they read RTL
 eco1-checks: eco1
@@ -111,7 +116,7 @@ signoff-eco1:
 	status=0; \
 	signoff run signoff/scdma_chan_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/scdma_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-top-unchanged eco1-checks || status=1; \
 	exit $$status
 
 endif
