@@ -5,7 +5,8 @@ The plan was reviewed twice, each time by reviewers who had no part in it
 and were given only the requirements and the plan. The first round read the
 architecture (R1 to R11). The second read the specification and interface
 description that replaced it (S1 to S16). A third set of cases (P1 to P5)
-came from a further reading of the architecture. Each row gives the failing
+came from a further reading of the architecture. The change of release 1.1
+was reviewed in the same way (E1 to E10). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -309,6 +310,91 @@ were in the text.
      - Each word ahead is forced in order; at most two forced writes and
        two stalls follow a frame's last chip.
      - ``c2k13`` (four streams at 24 lanes, smoke run only)
+
+Release 1.1 change
+------------------
+
+The definition of STATUS bit 0 for release 1.1 and its patch were reviewed
+by a reviewer given only the requirements, the changed interface
+description and the patch, who drove the patched partition at its pins in
+49 directed checks and built mutants of the bit. The RTL matched the text
+in every case. The faults were in the text and in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A ``frame_start`` that drops a short frame, with a chip beside it
+       that the new frame's settings drop, reads 1 and then 0, where the
+       table gave 1 and 1 for every chip beside such a strobe.
+     - minor
+     - The table separates a chip that the new frame takes (1, 1) from one
+       dropped for its settings (1, 0).
+     - model test of the bit; reviewer's directed run
+   * - E2
+     - No check read the clearing edge to the cycle. A bit that clears one
+       cycle early passed all twelve runs.
+     - minor
+     - Reads in the event's cycle and the next for the last chip, a short
+       drop, a short drop with a chip, a queue drop and a ring drop.
+     - ``registers``
+   * - E3
+     - A short drop with a chip that the new frame takes was not checked.
+     - minor
+     - Checked, 1 in both cycles and after.
+     - ``registers``
+   * - E4
+     - A frame dropped by the queue was not checked, so a bit cleared by
+       the record's push instead of the last chip passed.
+     - minor
+     - Bit 0 is 0 after a queue drop, and its clearing edge is read.
+     - ``registers``
+   * - E5
+     - A pause after exactly 128 chips of a frame of two intervals was not
+       read, so a bit taken from the chip index alone passed.
+     - minor
+     - Bit 0 is 1 in such a pause. The text says that a pause leaves the
+       bit as it is.
+     - ``registers``
+   * - E6
+     - The sweep's arm with the chip one cycle after the strobe accepted 0
+       in every read.
+     - minor
+     - That arm requires 1 in the trial just after the chip.
+     - ``registers``
+   * - E7
+     - The rules for a STATUS read or a FRAME_CONFIG write near a chip or
+       strobe were given at the partition's pins only, not at the top's.
+     - minor
+     - Contention rows at the top's pins, with the 40-cycle window of the
+       other bridge accesses.
+     - ``registers`` (writes and strobes 40 cycles apart)
+   * - E8
+     - The interface did not say that a strobe with the counter invalid
+       and no load waiting sends no ``frame_start``.
+     - minor
+     - Stated under Global registers.
+     - ``registers``
+   * - E9
+     - IDENTITY is the same in both releases, so firmware can't tell the
+       meaning of bit 0 from the registers.
+     - note
+     - Stated in the interface. Changing IDENTITY would change a second
+       register, which the change must not do.
+     - none
+   * - E10
+     - "First stored chip" could be read as the chip's word reaching the
+       SRAM.
+     - note
+     - "The first chip that the frame takes, that is, one that is not
+       dropped".
+     - none
 
 Results
 -------

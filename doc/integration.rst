@@ -474,6 +474,40 @@ project check passing (run record release). The manifests name that
 commit. The section Sign-off of the verification document gives each check
 of both runs.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register bit and nothing else at the ports:
+STATUS bit 0 of each channel reads 1 only from the frame's first stored
+chip until the frame's last chip or its drop (interface, section Channel
+registers). In release 1.0 it read 1 from every ``frame_start`` with
+settings in range, also on a channel that the top never enabled. Firmware
+that polls the bit to see whether a channel receives chips reads it as it
+stands in 1.1.
+
+The change is an ECO on the released databases (run record eco1). The
+released RTL and scripts still build release 1.0, and ``make eco1`` applies
+``eco/status_bit0.patch`` to a copy of the sources and builds the 1.1
+views into ``build/eco1/handoff/scdma_chan/`` and
+``build/eco1/handoff/scdma_top/``, under the same names as the 1.0 views.
+
+.. table:: What release 1.1 changes for integration
+
+   ===========================  ===================================================================
+   item                         release 1.1 against 1.0
+   ===========================  ===================================================================
+   partition outline, pins      unchanged (the LEF's pin shapes are identical)
+   partition obstructions       M3 shapes inside the partition follow the new cells' wires
+   partition Liberty            only the arcs of ``reg_rdata[0]`` move: at most 5.2 ps at SS and
+                                1.9 ps at FF
+   scan chains                  unchanged: no flop was added or removed, 3,353 and 3,354 flops
+   partition cells              12 added, 4 removed, none moved or resized
+   top netlist, placement,      unchanged (the top's DEF is identical to 1.0's)
+   wiring
+   top GDS                      holds the 1.1 partition in all eight places
+   port budgets                 unchanged, and the revised budget holds in all eight contexts
+   ===========================  ===================================================================
+
 Estimates
 ---------
 

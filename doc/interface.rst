@@ -130,6 +130,10 @@ Global registers
    0x0010   FRAME_STATUS    16    RO     0            frame counter valid
    =======  ==============  ====  =====  ===========  =================================
 
+A ``frame_strobe`` sends ``frame_start`` to the channels only while the
+frame counter is valid or a load is waiting. A strobe with neither sends
+nothing, so STATUS bit 6 stays 1 and chips are not taken.
+
 A write to FRAME_LOAD arms a load, which the next ``frame_strobe`` takes.
 A second write before the strobe replaces the number. A strobe in the same
 cycle as the write (at the core side) is taken with the previous state and
@@ -169,10 +173,11 @@ divided by four.
 Every field resets to 0 except STATUS bit 6, which is 1 from reset until the
 first ``frame_start``. Other indices read zero and ignore writes.
 
-STATUS bit 0 is set by a frame's first stored chip and cleared by the frame's
-last chip or by its drop. A ``frame_start`` alone never sets it, whatever the
-settings and whether or not the top has enabled the channel, and neither does
-a chip that is dropped as the frame's first (a ring drop or a settings drop).
+STATUS bit 0 is set by the first chip that the frame takes, that is, one
+that is not dropped, and cleared by the frame's last chip or by its drop.
+A ``frame_start`` alone never sets it, whatever the settings and whether or
+not the top has enabled the channel, and neither does a chip that is
+dropped as the frame's first (a ring drop or a settings drop).
 A chip or ``frame_start`` at the partition's pins in cycle ``n`` is in the
 input register in cycle ``n + 1``, and bits 0 and 6 show its effect from
 cycle ``n + 2``. Since a read returns the register as it stands in the cycle after its
@@ -185,14 +190,23 @@ and none from cycle ``m`` on.
    ==========================================================  ================  ================
    event in cycle ``n``                                        read in ``n``     read in ``n + 1``
    ==========================================================  ================  ================
-   first stored chip, with no other frame being written        0                 1
-   last chip of the frame                                      1                 0
-   chip that finds its slot held, after stored chips           1                 0
+   first chip taken, with no other frame being written         0                 1
+   last chip of the frame, also one whose frame the queue      1                 0
+   drops
+   chip that finds its slot held, after chips taken            1                 0
    ``frame_start`` that drops a short frame                    1                 0
    ``frame_start`` that drops a short frame, with a chip       1                 1
+   that the new frame takes
+   ``frame_start`` that drops a short frame, with a chip       1                 0
+   dropped for the new frame's settings
    chip dropped as the frame's first, for the ring or the      0                 0
    settings
    ==========================================================  ================  ================
+
+A pause in the chips, also at an interval's end, leaves the bit as it is.
+IDENTITY is the same in both releases, so firmware can't tell from the
+registers which meaning of bit 0 a block has. The release is named in the
+hand-off views' manifest.
 
 Release 1.0 shows bit 0 as 1 from every ``frame_start`` with settings in
 range until the frame's last chip or its drop.
@@ -230,6 +244,13 @@ Contention
    ``reg_read`` of STATUS with a chip or            bits 0 and 6 read as before the chip or
    ``frame_start`` at the partition's pins in the   ``frame_start`` (see Channel registers)
    same cycle
+   STATUS read over AHB near a chip or              the order is free when the read's data phase
+   ``frame_strobe`` at the top's pins               ends less than 40 ``clk`` cycles before or
+                                                    after the chip or strobe at the pin
+   FRAME_CONFIG write over AHB near                 the order is free when the write's data phase
+   ``frame_strobe`` at the top's pins               ends less than 40 ``clk`` cycles before the
+                                                    strobe at the pin; otherwise the strobe takes
+                                                    the new settings
    CHANNEL_ENABLE write near a chip of the channel  the order is free for chips at the pin less than
                                                     40 ``clk`` cycles after the write's data phase
    ===============================================  ===============================================
