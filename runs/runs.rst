@@ -218,3 +218,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - die 14,265 / 146,627 um2
      - release
+   * - ECO 1, record runs
+     - partition, top
+     - sign-off, PASS at both levels (top after its frozen check was changed)
+     - +46.1 / +101.7
+     - 0
+     - +9.3 / +9.2
+     - 0
+     - 0 router, 0 DRC
+     - 12 cells added, 4 removed, 52 nets rerouted; top unchanged
+     - eco1
