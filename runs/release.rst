@@ -96,3 +96,27 @@ The builds came out as in the sign-off run: every figure of both levels
 equals the recorded one (setup +46.1 ps and +101.7 ps, hold +9.3 ps and
 +9.2 ps, 24,768 and 9,451 synthesized cells, 14,265 and 146,627 um2). The
 hand-off manifests name commit ``7ca0aa3`` with a clean tree.
+
+Sign-off run after the survivors' tests
+---------------------------------------
+
+The testbench on main gained two phases for mutant survivors, and the
+ECO stages were changed to time both modes (both after the release). A
+clone of commit ``6d53879``, whose build folder held the release's
+databases, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in 56
+minutes. The ECO stages found nothing to repair at either level in either
+mode, so the databases are those of the release (the DEFs are identical to
+the release run's byte for byte), and every recorded figure stayed the
+same.
+
+::
+
+   SIGNOFF PASS scdma_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scdma_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   budget_record: every outside part lies within its budget and every slack through a port is positive, in every instance, mode and corner
+   own checks: all passed
+
+With the new phases the mutant check caught 30 of 30 and 20 of 20 at the
+partition, and 29 of 30 and 17 of 20 at the top (16 before). Coverage is
+unchanged (99.7% and 98.9%, 99.8% and 99.1%), and the twelve runs took
+24.0 s of simulation at the partition and 21.6 s at the top.

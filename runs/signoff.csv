@@ -14,6 +14,21 @@ scdma_chan,setup_slack_ns,0.046132
 scdma_chan,synth_cells,24768
 scdma_chan,timed_endpoints,27618
 scdma_chan,wire_length_um,131133
+scdma_chan_eco1,bench_despread_cycles,21888
+scdma_chan_eco1,bench_frame_latency_cycles,22167
+scdma_chan_eco1,bench_lanes,12
+scdma_chan_eco1,cell_area_um2,4695.46
+scdma_chan_eco1,core_area_um2,13237
+scdma_chan_eco1,die_area_um2,14264.8
+scdma_chan_eco1,excepted_endpoints,0
+scdma_chan_eco1,exceptions,2
+scdma_chan_eco1,hold_slack_ns,0.00934
+scdma_chan_eco1,period_ns,1
+scdma_chan_eco1,power_mw,32.1152
+scdma_chan_eco1,setup_slack_ns,0.046132
+scdma_chan_eco1,synth_cells,24841
+scdma_chan_eco1,timed_endpoints,27618
+scdma_chan_eco1,wire_length_um,131225
 scdma_top,bench_despread_cycles,21888
 scdma_top,bench_frame_latency_cycles,22167
 scdma_top,bench_lanes,12
@@ -31,3 +46,20 @@ scdma_top,setup_slack_ns,0.10165
 scdma_top,synth_cells,9451
 scdma_top,timed_endpoints,13304
 scdma_top,wire_length_um,199990
+scdma_top_eco1,bench_despread_cycles,21888
+scdma_top_eco1,bench_frame_latency_cycles,22167
+scdma_top_eco1,bench_lanes,12
+scdma_top_eco1,cell_area_um2,2108.11
+scdma_top_eco1,core_area_um2,18067.1
+scdma_top_eco1,despread_lane_cycles,262656
+scdma_top_eco1,die_area_um2,146627
+scdma_top_eco1,excepted_endpoints,320
+scdma_top_eco1,exceptions,14
+scdma_top_eco1,hold_slack_ns,0.009167
+scdma_top_eco1,max_delays_ns,1
+scdma_top_eco1,period_ns,1
+scdma_top_eco1,power_mw,262.72
+scdma_top_eco1,setup_slack_ns,0.10165
+scdma_top_eco1,synth_cells,9451
+scdma_top_eco1,timed_endpoints,13304
+scdma_top_eco1,wire_length_um,199990
