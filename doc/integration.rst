@@ -489,7 +489,10 @@ The change is an ECO on the released databases (run record eco1). The
 released RTL and scripts still build release 1.0, and ``make eco1`` applies
 ``eco/status_bit0.patch`` to a copy of the sources and builds the 1.1
 views into ``build/eco1/handoff/scdma_chan/`` and
-``build/eco1/handoff/scdma_top/``, under the same names as the 1.0 views.
+``build/eco1/handoff/scdma_top/``, under the same names as the 1.0 views
+and with the same manifest. The views handed over for 1.1 are those of the
+release run of run record release_1_1, and its manifests name that
+commit.
 
 .. table:: What release 1.1 changes for integration
 

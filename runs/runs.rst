@@ -228,3 +228,13 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - 12 cells added, 4 removed, 52 nets rerouted; top unchanged
      - eco1
+   * - release run (1.1)
+     - partition, top
+     - sign-off of the ECO pair with release bars, PASS at both levels
+     - +46.1 / +101.7
+     - 0
+     - +9.3 / +9.2
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2
+     - release_1_1
