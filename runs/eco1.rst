@@ -163,6 +163,36 @@ port moved by at most 0.1 ps. Scan shift passed through the partition's
 two chains and the top's 18, and the four-state check, the chip-feed
 latency (4 cycles at all eight) and the SLVT share (0%) passed.
 
+Each gap below is the budget less the latest outside part, or the
+earliest outside part less its budget, over the eight instances and both
+corners. The outside parts are equal in both releases, so one gap serves
+both. The shift mode gives the same outside parts for the functional
+ports.
+
+.. table:: Port budgets in the functional mode, release 1.0 against 1.1 (ps; release runs' budget checks)
+
+   ==================  ======================  ===================  ========================  =======================
+   port                budget, late / early    gap, late / early    setup slack, 1.0 / 1.1    hold slack, 1.0 / 1.1
+   ==================  ======================  ===================  ========================  =======================
+   ``chip_i``          505 / -5                147.1 / 27.6         418.9 / 418.9             65.6 / 65.6
+   ``chip_q``          455 / -5                66.9 / 32.4          411.0 / 411.0             71.7 / 71.7
+   ``chip_valid``      390 / -5                61.1 / 42.1          464.1 / 464.2             77.7 / 77.7
+   ``dec_data``        490 / -30               263.7 / 13.6         506.1 / 506.1             51.9 / 51.9
+   ``dec_last``        410 / -15               209.6 / 36.1         585.0 / 585.0             54.5 / 54.5
+   ``dec_ready``       455 / 0                 193.7 / 34.1         533.9 / 533.9             79.1 / 79.1
+   ``dec_valid``       620 / -15               53.1 / 29.8          209.9 / 209.9             59.1 / 59.1
+   ``frame_number``    475 / -5                57.9 / 26.6          359.5 / 359.5             73.4 / 73.4
+   ``frame_start``     295 / -5                80.3 / 30.2          568.2 / 568.1             80.5 / 80.6
+   ``reg_addr``        395 / -5                79.8 / 29.3          480.5 / 480.4             75.8 / 75.8
+   ``reg_rdata``       395 / -10               127.3 / 18.9         498.2 / 498.3             44.9 / 44.9
+   ``reg_read``        330 / -5                53.5 / 33.3          517.7 / 517.6             74.2 / 74.3
+   ``reg_wdata``       385 / -10               71.6 / 33.8          493.0 / 493.0             72.4 / 72.4
+   ``reg_write``       390 / -5                82.4 / 37.4          483.0 / 483.1             75.1 / 75.0
+   ``rst_n``           435 / -5                134.9 / 35.6         521.6 / 521.5             65.9 / 66.0
+   ``scan_in``         550 / -40               118.2 / 29.1         229.7 / 229.7             64.8 / 64.8
+   ``scan_out``        600 / -25               37.1 / 44.3          168.7 / 168.7             75.0 / 75.0
+   ==================  ======================  ===================  ========================  =======================
+
 The layout picture of the ECO'd partition is ``pictures/chan_eco1.png``.
 
 Not run or not judged
