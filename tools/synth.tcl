@@ -80,7 +80,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium -stages $out/stages
+# a speed grade may ask for more effort
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} { set effort $::env(SYNTH_EFFORT) }
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
