@@ -200,8 +200,28 @@ Not run or not judged
 
 The repair rounds of the ECO scripts did not run, since nothing missed.
 DRC is sampled, as for 1.0. The scan check inside the partition's ECO
-script has not been seen to fail. The top's placement, pins and wiring
-are shown unchanged by the DEF comparison, not by the sign-off command's
-frozen check. The function checks of these runs used the testbench of
-their commits, which later gained checks (the release run uses the final
-one).
+script was seen to fail after the record run, as below. The top's
+placement, pins and wiring are shown unchanged by the DEF comparison, not
+by the sign-off command's frozen check. The function checks of these runs
+used the testbench of their commits, which later gained checks (the
+release run uses the final one).
+
+The scan check was made to fail by ``make eco1-scan-test``, which runs
+the partition's ECO in ``build/eco1_scan_test`` on the build tree's 1.0
+database, with ``tests/cases/eco1_scan_moved.tcl`` appended to the ECO's
+cone script. That edit moves one scan flop's scan input to another net.
+The ``-o`` options keep make from rebuilding the two databases. The
+router's error prefix is left out of the third line.
+
+::
+
+   make THREADS=4 -o build/eco1/chan/cones.tcl -o build/chan/6_final.odb eco1-scan-test
+   scan test: chip_i_q\[0\]$_DFF_P_/SI moved from _03867_ to _03872_
+   eco1: the scan chains changed (6707 scan flops, 1 scan inputs on other nets)
+   PASS eco1 scan test: the scan check stopped the ECO run (exit 2)
+
+The target took 7 s. With ``ECO1_SCAN_FAULT=`` the cone script ran
+alone, the ECO run passed in 10 s with ``scan: 6707 scan flops, chains
+unchanged``, and the test failed as it should. That run's DEF and netlist
+equal the 1.1 partition's byte for byte. An edit script that stops with
+an unrelated error also failed the test.
