@@ -207,3 +207,5 @@ include flow/handoff.mk
 -include flow/top/top.mk
 include flow/eco1.mk
 -include scripts/checks.mk
+-include scripts/eco1_scan_test.mk
+-include scripts/pictures.mk
