@@ -102,13 +102,14 @@ clean-chan:
 
 # synthesis
 $(CHAN)/synth.stamp: FORCE
-	@$(STAMP) $@ $(CHAN_DESIGN) $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) "=VT=$(VT)" "=DONT_USE=$(DONT_USE)"
+	@$(STAMP) $@ $(CHAN_DESIGN) $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) "=VT=$(VT)" "=DONT_USE=$(DONT_USE)" \
+	  $(if $(SYNTH_EFFORT),"=SYNTH_EFFORT=$(SYNTH_EFFORT)")
 
 $(CHAN)/synth/$(CHAN_TOP).v: $(CHAN)/synth.stamp
 	@echo "synthesis: $(CHAN_TOP)"
 	@rm -rf $(CHAN)/synth && mkdir -p $(CHAN)/synth
 	@SYNTH_TOP=$(CHAN_TOP) SYNTH_DESIGN=$(CHAN_DESIGN) SYNTH_OUT=$(CHAN)/synth SYNTH_SDC=$(CHAN_SDC) \
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(call SYNTH_RUN,$(CHAN)/synth/synth) > $(CHAN)/synth/synth.log 2>&1 || \
 	  { tail -20 $(CHAN)/synth/synth.log; exit 1; }
 	@grep -h "cells," $(CHAN)/synth/synth.log | tail -1
@@ -206,6 +207,7 @@ equiv-chan: $(CHAN)/2_place.odb
 include flow/handoff.mk
 -include flow/top/top.mk
 include flow/eco1.mk
+include flow/grade1200/grade.mk
 -include scripts/checks.mk
 -include scripts/eco1_scan_test.mk
 -include scripts/pictures.mk

@@ -70,3 +70,6 @@ set port_hold_margin 20
 
 # global routing, where detailed routing is tried only from 2 percent of the period late or better
 set groute_slack_floor -20
+
+# a speed grade sets its own values over these
+if {[info exists ::env(FLOW_GRADE_DIR)]} { source $::env(FLOW_GRADE_DIR)/chan.tcl }

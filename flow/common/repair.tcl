@@ -66,21 +66,34 @@ proc eco_worst {figures mode check} {
   return $worst
 }
 
+# slack that a repair aims to leave; a speed grade may ask for more than none
+proc eco_margin {check} {
+  if {[info exists ::eco_${check}_margin]} { return [set ::eco_${check}_margin] }
+  return 0
+}
+
 proc eco_violated {figures} {
   if {[dict get $figures electrical] > 0} { return 1 }
   foreach mode {func shift} {
-    if {[eco_worst $figures $mode setup] < 0 || [eco_worst $figures $mode hold] < 0} { return 1 }
+    if {[eco_worst $figures $mode setup] < [eco_margin setup] || [eco_worst $figures $mode hold] < [eco_margin hold]} {
+      return 1
+    }
   }
   return 0
 }
 
-# repairs only where a check fails, electrical limits first, then setup and hold in each mode
+# Repairs only where a check fails, electrical limits first, then setup and hold in each mode.
+# Setup repair may take out hold buffers, so hold is timed again behind it.
 proc eco_repair {figures} {
   if {[dict get $figures electrical] > 0} { repair_design }
   foreach mode {func shift} {
     eco_read_mode $mode
-    if {[eco_worst $figures $mode setup] < 0} { repair_timing -setup -setup_margin 0 }
-    if {[eco_worst $figures $mode hold] < 0} { repair_timing -hold -hold_margin 0 }
+    set hold [eco_worst $figures $mode hold]
+    if {[eco_worst $figures $mode setup] < [eco_margin setup]} {
+      repair_timing -setup -setup_margin [eco_margin setup]
+      set hold [tcl::mathfunc::min {*}[lmap corner $::flow_corners { worst_slack -min -corner $corner }]]
+    }
+    if {$hold < [eco_margin hold]} { repair_timing -hold -hold_margin [eco_margin hold] }
   }
   eco_read_mode func
 }

@@ -53,3 +53,6 @@ set hold_margin 10
 
 # fill, one set for each threshold voltage in use, since a filler takes the implant of its row
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# a speed grade sets its own values over these
+if {[info exists ::env(FLOW_GRADE_DIR)]} { source $::env(FLOW_GRADE_DIR)/top.tcl }

@@ -1,0 +1,248 @@
+include = "signoff/scdma_chan_1200.limits.toml"
+design = "build/g1200/scdma_chan.json"
+
+# the 1200 MHz grade: the sources of release 1.1 implemented anew at 0.833 ns
+
+[files]
+synth = "build/g1200/chan/synth/scdma_chan.v"
+def = "build/g1200/chan/6_final.def"
+gds = "build/g1200/chan/6_final.gds"
+
+# the floorplan of release 1.0: the grade keeps its outline, pins and macros, and places new cells
+[frozen]
+start = "build/chan/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*", "hold*", "rebuffer*", "remap*", "input*", "output*", "clkbuf_*", "clock_macro_*", "scan_en_tree_*",
+  "lanes*", "chip_*_q*", "reg_*_q*", "frame_*_q*", "dec_ready_q*", "rst_n_q*", "u_streams.*", "u_drain.*",
+  "u_sequencer.*", "u_queue.*", "u_regs.*", "u_pass_ctrl.*", "u_writer.*", "u_write_buffer.*", "u_gate_despread*",
+  "u_chip_store.held_data*", "u_chip_store.read_q*", "u_decoder.busy_q*", "u_decoder.u_input.*", "u_decoder.u_branch.*",
+  "u_decoder.u_acs.*", "u_decoder.u_traceback.*", "u_decoder.u_output.*", "u_decoder.u_packer.*",
+  "u_decoder.u_decisions.u_macro_*"]
+reason = "the grade is synthesized and placed anew, so every standard cell of release 1.0 is gone or moved; only the four SRAM macros (u_chip_store.u_ram0-2.u_macro, u_decoder.u_decisions.u_macro) keep their places"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade1200/scdma_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade1200/scdma_chan.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# port budgets of the grade: the worst outside part of release 1.1 in the eight contexts at SS and FF
+# with a margin of 30 ps; the first entry of each mode holds for every port, and the named ones
+# tighten it to each port's own budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.000, 0.245]
+output_ns = [-0.015, 0.235]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["chip_valid"]
+modes = ["func"]
+input_ns = [-0.005, 0.360]
+
+[[timing.port]]
+name = ["chip_i*"]
+modes = ["func"]
+input_ns = [-0.010, 0.390]
+
+[[timing.port]]
+name = ["chip_q*"]
+modes = ["func"]
+input_ns = [-0.005, 0.420]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["func"]
+input_ns = [-0.005, 0.245]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["func"]
+input_ns = [-0.010, 0.450]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.005, 0.335]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["func"]
+input_ns = [-0.005, 0.340]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["func"]
+input_ns = [-0.005, 0.310]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["func"]
+input_ns = [-0.010, 0.350]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["func"]
+input_ns = [-0.010, 0.345]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["func"]
+output_ns = [-0.025, 0.300]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["func"]
+input_ns = [0.000, 0.295]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["func"]
+output_ns = [-0.020, 0.600]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["func"]
+output_ns = [-0.050, 0.260]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["func"]
+output_ns = [-0.015, 0.235]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.000, 0.700]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.045, 0.465]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.595]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.000, 0.245]
+output_ns = [-0.015, 0.235]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["chip_valid"]
+modes = ["shift"]
+input_ns = [-0.005, 0.360]
+
+[[timing.port]]
+name = ["chip_i*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.390]
+
+[[timing.port]]
+name = ["chip_q*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.420]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["shift"]
+input_ns = [-0.005, 0.245]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.450]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [-0.005, 0.335]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["shift"]
+input_ns = [-0.005, 0.340]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["shift"]
+input_ns = [-0.005, 0.310]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.350]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.345]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["shift"]
+output_ns = [-0.025, 0.300]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["shift"]
+input_ns = [0.000, 0.295]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["shift"]
+output_ns = [-0.020, 0.600]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["shift"]
+output_ns = [-0.050, 0.260]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["shift"]
+output_ns = [-0.015, 0.235]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.000, 7.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.045, 3.365]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.025, 3.495]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[15]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "FRAME_CONFIG has no field in bits 11, 15 and 31 to 24, and it is the only writable channel register"
