@@ -42,7 +42,8 @@ export FLOW_HOOKS := $(PNR_HOOKS)
 export THREADS
 
 STAMP := flow/common/stamp.sh
-COMMON_TCL := flow/common/load.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/clock.tcl $(PNR_HOOKS)
+COMMON_TCL := flow/common/load.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/pins.tcl \
+  $(PNR_HOOKS)
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))')
 
 .PHONY: FORCE all ci

@@ -13,6 +13,16 @@ synth = "$top/synth/scdma_top.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
+# the floorplan of release 1.0: the grade keeps its outline, ports and pins and the places of the eight
+# partitions, and places new cells in the band
+[frozen]
+start = "build/top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*", "load_slew*", "rebuffer*", "hold*", "remap*", "input*", "output*", "max_length*", "scan_en_tree_*",
+  "clk_root*", "clkbuf_*", "g_stream*", "g_column*", "u_mac_arbiter.*", "u_bridge_core.*", "u_bridge_fabric.*",
+  "u_frame_timing.*", "u_chip_feed.*", "u_core_reset_sync.*", "u_fabric_reset_sync.*"]
+reason = "the grade is synthesized and placed anew, so every standard cell of release 1.0 is gone or moved; only the eight partitions (u_chan0 to u_chan7) keep their places"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grade1200/scdma_top.func.sdc"]

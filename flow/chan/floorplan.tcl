@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/pins.tcl
 source flow/chan/settings.tcl
 
 flow_read_design
@@ -174,25 +175,8 @@ foreach {patterns start end} [list {chip_* frame_* reg_* rst_n scan_*} $pin_corn
     incr index
   }
 }
-# A speed grade keeps the pins of the release that it follows: each pin goes back to the layer and
-# x that the template floorplan gives it.
-if {[info exists pin_template]} {
-  set handle [open $pin_template]
-  set text [read $handle]
-  close $handle
-  set placed 0
-  foreach {match name layer x} [regexp -all -inline -- \
-    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL[^;]*?\+ LAYER (\S+) [^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) -?\d+ \)} \
-    [lindex [regexp -inline {PINS \d+ ;(.*?)END PINS} $text] 1]] {
-    place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] 0] -force_to_die_boundary
-    incr placed
-  }
-  set signals [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getSigType }] SIGNAL]]
-  if {$placed != $signals} {
-    error "floorplan: $placed of $signals signal pins found in $pin_template"
-  }
-  puts "pins: $placed pins placed as in $pin_template"
-}
+# a speed grade keeps the pins of the release that it follows
+if {[info exists pin_template]} { pins_from_template $pin_template }
 check_pin_spacing $pin_layer_spacing
 
 # A wire that jogs at a pin stands too close to the top's wire that lands on it, so each pin's

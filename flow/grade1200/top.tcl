@@ -12,3 +12,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # the ECO stage repairs what is left under these slacks
 set eco_setup_margin 10
 set eco_hold_margin 5
+
+# pins where release 1.0 has them
+set pin_template $::env(FLOW_TOP_PIN_TEMPLATE)

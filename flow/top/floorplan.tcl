@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/pins.tcl
 source flow/top/settings.tcl
 source flow/top/reports.tcl
 
@@ -80,6 +81,9 @@ set_io_pin_constraint -region "left:[expr {$band_bottom + 1.0}]-[expr {$band_top
 set_io_pin_constraint -region "right:[expr {$band_bottom + 1.0}]-[expr {$band_top - 1.0}]" \
   -pin_names [port_names {mac_* h*}]
 place_pins -hor_layers {M4 M6} -ver_layers M5
+
+# a speed grade keeps the pins of the release that it follows
+if {[info exists pin_template]} { pins_from_template $pin_template }
 
 global_connect
 
