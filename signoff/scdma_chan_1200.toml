@@ -37,8 +37,8 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # port budgets of the grade: the worst outside part of release 1.1 in the eight contexts at SS and FF
-# with a margin of 30 ps; the first entry of each mode holds for every port, and the named ones
-# tighten it to each port's own budget
+# with a margin of 30 ps, revised once from the grade's flat timing; the first entry of each mode
+# holds for every port, and the named ones tighten it to each port's own budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -55,47 +55,47 @@ input_ns = [-0.005, 0.360]
 [[timing.port]]
 name = ["chip_i*"]
 modes = ["func"]
-input_ns = [-0.010, 0.390]
+input_ns = [-0.015, 0.390]
 
 [[timing.port]]
 name = ["chip_q*"]
 modes = ["func"]
-input_ns = [-0.005, 0.420]
+input_ns = [-0.010, 0.420]
 
 [[timing.port]]
 name = ["frame_start"]
 modes = ["func"]
-input_ns = [-0.005, 0.245]
+input_ns = [-0.010, 0.245]
 
 [[timing.port]]
 name = ["frame_number*"]
 modes = ["func"]
-input_ns = [-0.010, 0.450]
+input_ns = [-0.010, 0.465]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [-0.005, 0.335]
+input_ns = [-0.010, 0.335]
 
 [[timing.port]]
 name = ["reg_write"]
 modes = ["func"]
-input_ns = [-0.005, 0.340]
+input_ns = [-0.015, 0.340]
 
 [[timing.port]]
 name = ["reg_read"]
 modes = ["func"]
-input_ns = [-0.005, 0.310]
+input_ns = [-0.015, 0.310]
 
 [[timing.port]]
 name = ["reg_addr*"]
 modes = ["func"]
-input_ns = [-0.010, 0.350]
+input_ns = [-0.015, 0.370]
 
 [[timing.port]]
 name = ["reg_wdata*"]
 modes = ["func"]
-input_ns = [-0.010, 0.345]
+input_ns = [-0.015, 0.410]
 
 [[timing.port]]
 name = ["reg_rdata*"]
@@ -105,7 +105,7 @@ output_ns = [-0.025, 0.300]
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["func"]
-input_ns = [0.000, 0.295]
+input_ns = [-0.005, 0.295]
 
 [[timing.port]]
 name = ["dec_valid"]
@@ -115,7 +115,7 @@ output_ns = [-0.020, 0.600]
 [[timing.port]]
 name = ["dec_data*"]
 modes = ["func"]
-output_ns = [-0.050, 0.260]
+output_ns = [-0.050, 0.265]
 
 [[timing.port]]
 name = ["dec_last"]
@@ -153,47 +153,47 @@ input_ns = [-0.005, 0.360]
 [[timing.port]]
 name = ["chip_i*"]
 modes = ["shift"]
-input_ns = [-0.010, 0.390]
+input_ns = [-0.015, 0.390]
 
 [[timing.port]]
 name = ["chip_q*"]
 modes = ["shift"]
-input_ns = [-0.005, 0.420]
+input_ns = [-0.010, 0.420]
 
 [[timing.port]]
 name = ["frame_start"]
 modes = ["shift"]
-input_ns = [-0.005, 0.245]
+input_ns = [-0.010, 0.245]
 
 [[timing.port]]
 name = ["frame_number*"]
 modes = ["shift"]
-input_ns = [-0.010, 0.450]
+input_ns = [-0.010, 0.465]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [-0.005, 0.335]
+input_ns = [-0.010, 0.335]
 
 [[timing.port]]
 name = ["reg_write"]
 modes = ["shift"]
-input_ns = [-0.005, 0.340]
+input_ns = [-0.015, 0.340]
 
 [[timing.port]]
 name = ["reg_read"]
 modes = ["shift"]
-input_ns = [-0.005, 0.310]
+input_ns = [-0.015, 0.310]
 
 [[timing.port]]
 name = ["reg_addr*"]
 modes = ["shift"]
-input_ns = [-0.010, 0.350]
+input_ns = [-0.015, 0.370]
 
 [[timing.port]]
 name = ["reg_wdata*"]
 modes = ["shift"]
-input_ns = [-0.010, 0.345]
+input_ns = [-0.015, 0.410]
 
 [[timing.port]]
 name = ["reg_rdata*"]
@@ -203,7 +203,7 @@ output_ns = [-0.025, 0.300]
 [[timing.port]]
 name = ["dec_ready"]
 modes = ["shift"]
-input_ns = [0.000, 0.295]
+input_ns = [-0.005, 0.295]
 
 [[timing.port]]
 name = ["dec_valid"]
@@ -213,7 +213,7 @@ output_ns = [-0.020, 0.600]
 [[timing.port]]
 name = ["dec_data*"]
 modes = ["shift"]
-output_ns = [-0.050, 0.260]
+output_ns = [-0.050, 0.265]
 
 [[timing.port]]
 name = ["dec_last"]

@@ -19,7 +19,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets: the worst outside part that flat timing of release 1.1 found in the eight contexts
-# at SS and FF, with a margin of 30 ps, since the top's wires and band registers keep their delays
+# at SS and FF, with a margin of 30 ps, since the top's wires and band registers keep their delays;
+# revised once from the grade's own flat timing, each port widened to its worst outside part there
+# with the same margin where the first budget left less
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -27,34 +29,34 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 360 [get_ports chip_valid]
 set_input_delay {*}$outside -min -5 [get_ports chip_valid]
 set_input_delay {*}$outside -max 390 [get_ports chip_i*]
-set_input_delay {*}$outside -min -10 [get_ports chip_i*]
+set_input_delay {*}$outside -min -15 [get_ports chip_i*]
 set_input_delay {*}$outside -max 420 [get_ports chip_q*]
-set_input_delay {*}$outside -min -5 [get_ports chip_q*]
+set_input_delay {*}$outside -min -10 [get_ports chip_q*]
 set_input_delay {*}$outside -max 245 [get_ports frame_start]
-set_input_delay {*}$outside -min -5 [get_ports frame_start]
-set_input_delay {*}$outside -max 450 [get_ports frame_number*]
+set_input_delay {*}$outside -min -10 [get_ports frame_start]
+set_input_delay {*}$outside -max 465 [get_ports frame_number*]
 set_input_delay {*}$outside -min -10 [get_ports frame_number*]
 set_input_delay {*}$outside -max 335 [get_ports rst_n]
-set_input_delay {*}$outside -min -5 [get_ports rst_n]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
 
 # register port
 set_input_delay {*}$outside -max 340 [get_ports reg_write]
-set_input_delay {*}$outside -min -5 [get_ports reg_write]
+set_input_delay {*}$outside -min -15 [get_ports reg_write]
 set_input_delay {*}$outside -max 310 [get_ports reg_read]
-set_input_delay {*}$outside -min -5 [get_ports reg_read]
-set_input_delay {*}$outside -max 350 [get_ports reg_addr*]
-set_input_delay {*}$outside -min -10 [get_ports reg_addr*]
-set_input_delay {*}$outside -max 345 [get_ports reg_wdata*]
-set_input_delay {*}$outside -min -10 [get_ports reg_wdata*]
+set_input_delay {*}$outside -min -15 [get_ports reg_read]
+set_input_delay {*}$outside -max 370 [get_ports reg_addr*]
+set_input_delay {*}$outside -min -15 [get_ports reg_addr*]
+set_input_delay {*}$outside -max 410 [get_ports reg_wdata*]
+set_input_delay {*}$outside -min -15 [get_ports reg_wdata*]
 set_output_delay {*}$outside -max 300 [get_ports reg_rdata*]
 set_output_delay {*}$outside -min -25 [get_ports reg_rdata*]
 
 # decoded word link
 set_input_delay {*}$outside -max 295 [get_ports dec_ready]
-set_input_delay {*}$outside -min 0 [get_ports dec_ready]
+set_input_delay {*}$outside -min -5 [get_ports dec_ready]
 set_output_delay {*}$outside -max 600 [get_ports dec_valid]
 set_output_delay {*}$outside -min -20 [get_ports dec_valid]
-set_output_delay {*}$outside -max 260 [get_ports dec_data*]
+set_output_delay {*}$outside -max 265 [get_ports dec_data*]
 set_output_delay {*}$outside -min -50 [get_ports dec_data*]
 set_output_delay {*}$outside -max 235 [get_ports dec_last]
 set_output_delay {*}$outside -min -15 [get_ports dec_last]
