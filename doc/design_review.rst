@@ -6,7 +6,8 @@ and were given only the requirements and the plan. The first round read the
 architecture (R1 to R11). The second read the specification and interface
 description that replaced it (S1 to S16). A third set of cases (P1 to P5)
 came from a further reading of the architecture. The change of release 1.1
-was reviewed in the same way (E1 to E10). Each row gives the failing
+was reviewed in the same way (E1 to E10), and so was the plan of the
+1200 MHz grade (G1 to G9). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -395,6 +396,99 @@ in every case. The faults were in the text and in the testbench.
      - "The first chip that the frame takes, that is, one that is not
        dropped".
      - none
+
+1200 MHz grade
+--------------
+
+The plan of the 1200 MHz grade (its own document, "1200 MHz speed grade")
+was given to a reviewer who had no part in it, with the requirements and
+the records of release 1.1. The reviewer re-timed the 1.1 layouts in STA,
+re-read the Liberty figures and ran the release 1.1 testbench at the
+grade's period. The plan was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release 1.1 testbench at ``+period_ns=0.833``, as the sign-off
+       command runs it: 11 of 12 runs pass, ``registers`` fails 17 checks
+       (7 writes answered ERROR, 10 STATUS bit 0 edge checks). It passes
+       only at exactly 1.0 ns.
+     - serious
+     - None in the design. The testbench writes 12 ``clk`` cycles after
+       ``rst_n`` rises, inside the 12 ``hclk`` cycles in which the
+       specification (Resets) allows ERROR, and aligns its STATUS trials
+       on every fifth ``clk`` cycle as if ``hclk`` were 2.5 of them. The
+       RTL answers as specified at each measured distance. The testbench
+       is locked for the grade, so the run stands in ``tb/pending`` and the
+       grade is not signed off.
+     - sign-off bench of both grade levels; run record grade_1200 (the
+       registers run at 0.833, 0.9, 0.95 and 1.0 ns)
+   * - G2
+     - ``mac_ready`` into ``u_mac_arbiter.mac_data`` needs 65.3 ps at SS,
+       but the plan added the gains of removing hold buffers and of SLVT,
+       which draw on the same 29 ps to 33 ps of hold room at FF.
+     - serious
+     - The plan derives the window: 51 ps to 75 ps at SS from that room,
+       a margin of -2 ps to +22 ps, and names the clock's 78.8 ps as the
+       larger lever.
+     - grade top: sign-off setup at SS and hold at FF through ``mac_ready``
+   * - G3
+     - The plan gives both grade sign-off configurations a ``[frozen]``
+       table; the top's had none.
+     - moderate
+     - ``[frozen]`` added to the top's configuration (start: the 1.0 top;
+       ports, pins, pin order, outline, placement of the partitions).
+     - frozen check of the top's grade sign-off
+   * - G4
+     - Nothing keeps the chip feed's port registers near the west edge; in
+       1.1 ``port_valid`` stood 407 um from its pin with +28.3 ps left at
+       0.833 ns.
+     - moderate
+     - None: the registers are placed by timing, and the plan has the
+       grade's places and stage 1 slack read.
+     - run record grade_1200 (``port_valid`` at x 444 um, +80.2 ps)
+   * - G5
+     - Five hold-side budgets (``dec_last``, ``scan_out``, ``chip_valid``,
+       ``reg_write``, ``rst_n``) are lower than the earliest outside part
+       of 1.1 less 30 ps.
+     - minor
+     - The plan states the rule: a hold budget is never made looser than
+       the one it replaces (release 1.0's).
+     - ``make g1200-budget-check``
+   * - G6
+     - The plan allowed the budget to be revised "at most once"; the
+       requirements revise it exactly once, recorded before and after.
+     - minor
+     - The plan names the one revision, from the grade's own flat timing,
+       and its record.
+     - run record grade_1200_budget
+   * - G7
+     - The utilization estimate counts hold buffers only, with 5.8% of
+       cell area left before the floorplan check's 56%.
+     - minor
+     - The plan has the grade's synthesized area read before placement.
+     - ``make g1200-check-floorplan-chan``; sign-off placement
+   * - G8
+     - The IR estimate scales the top's VSS from 0.763%, where the
+       closure pair read 0.948%.
+     - minor
+     - The plan gives both: 1.07% (1.14% at the bound) from the larger.
+     - sign-off ir of both grade levels
+   * - G9
+     - Re-timing the 1.1 partition at FF with LVT flops measured a loss of
+       7.0 ps (SI) and 5.4 to 11.4 ps (D), not 13.4 ps, with 707 endpoints
+       under the margin, and 97 SRAM write-data pins under 15 ps that the
+       plan left out.
+     - minor
+     - The plan cites the measurement beside its estimate.
+     - hold reports of the grade partition; sign-off hold at FF
 
 Results
 -------

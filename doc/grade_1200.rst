@@ -177,7 +177,18 @@ one ``BUFx2`` (17.6 ps at FF), so the partition is expected to carry about
 3,500 hold buffers instead of 2,590. That is 3% more cells and about
 70 um2 more cell area, which raises the frozen core's fill from 54.0% to
 about 54.5% (estimate). The same count at the top gives about 136 more
-than its 575 (between 60 and 213).
+than its 575 (between 60 and 213). A re-timing of the 1.1 partition at FF
+with every RVT flop swapped for its LVT twin, made in the review of this
+plan (design review, G9), measured a loss of 7.0 ps on SI pins and 5.4 to
+11.4 ps on D pins, and put 707 endpoints under the margin, so the figures
+above err on the high side. It also put 97 SRAM write-data pins under
+15 ps, which the table leaves out.
+
+The floorplan check holds the partition's fill between 50% and 56%. Release
+1.1 fills 53.9% of the core, which leaves about 270 um2, or 5.8% of its
+cell area, for what the grade adds: hold buffers, larger cells and any
+growth that synthesis at the new period brings. The grade's synthesized
+area is therefore read before placement (run record grade_1200).
 
 RVT is preferred for hold buffers. A ``BUFx2`` in RVT gives 17.6 ps at FF
 against 14.5 ps in LVT and 12.6 ps in SLVT (Liberty, 20 ps slew, 1.44 fF),
@@ -195,8 +206,14 @@ budgets). The grade keeps the top's wires and band registers, whose delays
 do not scale with the period. Its first budget is therefore the latest
 outside part that flat timing of release 1.1 found over the eight
 instances at SS and FF plus 30 ps, and on the hold side the earliest less
-30 ps, both rounded outward to 5 ps. It is revised at most once, from flat
-timing of the grade, by the rule of 1.0.
+30 ps, both rounded outward to 5 ps. The hold side is never made looser
+than the budget that it replaces, here release 1.0's. The budget is revised
+exactly once, from flat timing of the grade's own pair of layouts. Each
+port is widened to its worst outside part there plus 30 ps where the first
+budget leaves less, and its hold side is lowered likewise. No budget is
+narrowed, so the top keeps at least the time that the first budget gave
+it. The tables before and after the revision are kept in run record
+grade_1200_budget.
 
 The time left inside is 803 ps less the budget. It is compared with the
 inside delay of release 1.1, taken for each pin and instance at SS as
@@ -298,6 +315,19 @@ of the ``mac_ready`` path, which fans out to the enables of the 64 data
 registers, about 30 ps more. The grade's top is therefore read after its
 clock tree stage for the hold slack of these paths.
 
+These gains are not independent. Every picosecond taken off the
+``mac_ready`` path at SS also comes off it at FF, by the cell's ratio of SS
+to FF delay (1.78 for an RVT ``BUFx2``, about 2.1 to 2.3 for a change of
+threshold voltage), and the path has only about 29 ps to 33 ps of hold
+room above the margin at FF (28.5 ps once the LVT flop's larger hold time
+is counted). Removing hold buffers and changing cells to SLVT therefore
+draw on the same room, and together they gain between 51 ps and 75 ps at
+SS, plus about 12 ps from the LVT flop's shorter setup time. The path's
+margin at 0.833 ns lies between -2 ps and +22 ps (design review, G2). The
+larger lever is the 78.8 ps that the clock takes from the cycle, which
+depends on where the tree puts the ``mac_data`` registers against the
+reference register.
+
 Chip feed
 ---------
 
@@ -331,7 +361,10 @@ and 1 (+540.7 ps) are short. The longest wire of the feed is the input
 ``chip_valid``, whose port register the placer put at x 406.6 um. Stage 4
 is the partition's ``chip_*`` input budget (section Port budgets). The
 only stage short at 0.833 ns is stage 1 of ``chip_i``, which carries the
-hold buffers of the previous section.
+hold buffers of the previous section. Nothing in the top's placement keeps
+the feed's port registers near the west edge, and the grade places the top
+anew, so the places of ``u_chip_feed.port_*`` and the setup slack of stage
+1 are read on the grade's top (design review, G4).
 
 Power and IR drop
 -----------------
@@ -364,7 +397,11 @@ in each partition (estimate), which the sign-off does not compute.
 
 Static IR drop scales with the current. The estimate scales the drops of
 release 1.1 by the ratio of the powers (1.13 at both levels), and the
-bound by 1.2, as if the stated SRAM power rose with the clock too.
+bound by 1.2, as if the stated SRAM power rose with the clock too. The
+closure pair's whole sign-off read 0.948% on the top's VSS (specification,
+section Power), more than the 0.763% of the release run. Scaled from that
+figure the top's VSS would be 1.07% (1.14% at the bound) and the total
+1.82% (1.94%), still within the limits.
 
 .. table:: Static IR drop, VDD and VSS (sign-off of release 1.1, and estimate)
 
@@ -375,6 +412,27 @@ bound by 1.2, as if the stated SRAM power rose with the clock too.
    top        1.5%   0.833%, 0.763%    0.94%, 0.86%      1.00%, 0.92%
    total      2.5%   1.467%, 1.429%    1.66%, 1.62%      1.76%, 1.72%
    =========  =====  ================  ================  ================
+
+Testbench at the grade's period
+-------------------------------
+
+The testbench is locked for the grade and runs at the core period of the
+design file, 0.833 ns, with ``hclk`` at 2.5 ns as before. Its
+``registers`` run fails there and at any period but 1.0 ns (design
+review, G1). It writes FRAME_CONFIG 12 ``clk`` cycles after ``rst_n``
+rises, which at 0.833 ns is 3.7 to 3.9 ``hclk`` cycles, inside the 12
+``hclk`` cycles in which the specification (section Resets) allows an
+ERROR response. It also starts each STATUS bit 0 trial on every fifth
+``clk`` cycle, which gives the bridge a constant latency only when
+``hclk`` is exactly 2.5 ``clk`` cycles. At 0.833 ns the read reaches the
+partition 8 to 11 cycles after the start, so the trials meant for one
+distance from an event land on others. At every distance that was
+measured the RTL returned the value that the interface specification
+gives. The run therefore stands in ``tb/pending`` for both grade levels,
+with the coverage check that needs it, and the grade is not signed off
+while it stands. ``ready_low`` passes at 0.833 ns, but its read latency
+varies by one cycle with the ``hclk`` phase there, so it passes by the
+phase that the run happens to have.
 
 Flow and sign-off settings
 --------------------------
