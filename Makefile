@@ -188,8 +188,9 @@ via-arrays-chan: $(VIA_DB) scripts/via_arrays.tcl
 	  { grep -E "ERROR|Error" $(CHAN)/logs/via_arrays.log | tail -5; exit 1; }
 	@sed -n '/^via arrays/,$$p' $(CHAN)/logs/via_arrays.log | grep -v "^The run ends"
 
+CHAN_SIGNOFF ?= signoff/$(CHAN_TOP).toml
 early-chan: $(CHAN)/2_place.odb
-	signoff run signoff/$(CHAN_TOP).toml --early $(CHAN)/2_place.def
+	signoff run $(CHAN_SIGNOFF) --early $(CHAN)/2_place.def
 
 # equivalence of the placed netlist, chains stitched, with the RTL; the checker refuses
 # paths through the build link, so it runs in the real folder

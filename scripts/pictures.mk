@@ -7,7 +7,8 @@ PICTURES := runs/pictures
 PICTURE_COLOURS := 64
 
 .PHONY: pictures
-pictures: $(PICTURES)/chan_place.png $(PICTURES)/chan_final.png $(PICTURES)/top_final.png $(PICTURES)/chan_eco1.png
+pictures: $(PICTURES)/chan_place.png $(PICTURES)/chan_final.png $(PICTURES)/top_final.png $(PICTURES)/chan_eco1.png \
+  $(PICTURES)/chan_1200.png $(PICTURES)/top_1200.png
 
 define picture_copy
 $(PICTURES)/$(1).png: $(2)
@@ -18,5 +19,7 @@ $(eval $(call picture_copy,chan_place,$(CHAN)/reports/2_place.png,800))
 $(eval $(call picture_copy,chan_final,$(CHAN)/reports/6_final.png,800))
 $(eval $(call picture_copy,top_final,$(TOP)/reports/6_final.png,1200))
 $(eval $(call picture_copy,chan_eco1,$(ECO1_CHAN)/reports/6_final.png,800))
+$(eval $(call picture_copy,chan_1200,$(G1200)/chan/reports/6_final.png,800))
+$(eval $(call picture_copy,top_1200,$(G1200)/top/reports/6_final.png,1200))
 
 endif

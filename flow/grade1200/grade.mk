@@ -20,7 +20,7 @@ g1200_make = $(MAKE) --no-print-directory G1200_LEVELS=1 FLOW_GRADE_DIR=$(G1200_
   CHAN_SDC=$(G1200_SDC)/scdma_chan.func.sdc CHAN_SDC_SHIFT=$(G1200_SDC)/scdma_chan.shift.sdc \
   TOP_SDC=$(G1200_SDC)/scdma_top.func.sdc TOP_SDC_SHIFT=$(G1200_SDC)/scdma_top.shift.sdc \
   VT="$(G1200_VT)" DONT_USE="$(G1200_DONT_USE)" SYNTH_EFFORT=high \
-  FLOW_PIN_TEMPLATE=$(G1200_PIN_TEMPLATE) FLOW_TOP_PIN_TEMPLATE=$(G1200_TOP_PIN_TEMPLATE) \
+  CHAN_SIGNOFF=signoff/scdma_chan_1200.toml FLOW_PIN_TEMPLATE=$(G1200_PIN_TEMPLATE) FLOW_TOP_PIN_TEMPLATE=$(G1200_TOP_PIN_TEMPLATE) \
   COMMON_TCL="$(COMMON_TCL) $(G1200_DIR)/chan.tcl $(G1200_DIR)/top.tcl $(G1200_PIN_TEMPLATE) $(G1200_TOP_PIN_TEMPLATE)"
 
 ifdef G1200_LEVELS
@@ -45,9 +45,18 @@ $(G1200)/%.json: $(ECO1)/src.done scripts/grade_design.py flow/grade1200/grade.m
 g1200: eco1-src g1200-designs final-chan final-top
 	@$(g1200_make) final-chan final-top handoff
 
-# any target of the levels, built for the grade (g1200-place-chan, g1200-flat-timing)
-g1200-%: eco1-src g1200-designs $(G1200_PIN_TEMPLATE) $(G1200_TOP_PIN_TEMPLATE)
+# any target of the levels, built for the grade (g1200-place-chan, g1200-flat-timing); the top's
+# targets also need release 1.0's top floorplan for its pins
+g1200-%: eco1-src g1200-designs $(G1200_PIN_TEMPLATE)
 	@$(g1200_make) $*
+
+G1200_TOP_NEEDS := eco1-src g1200-designs $(G1200_PIN_TEMPLATE) $(G1200_TOP_PIN_TEMPLATE)
+
+g1200-%-top: $(G1200_TOP_NEEDS)
+	@$(g1200_make) $*-top
+
+g1200-flat-timing g1200-budget-check g1200-own-checks g1200-handoff: $(G1200_TOP_NEEDS)
+	@$(g1200_make) $(patsubst g1200-%,%,$@)
 
 # the grade's own checks: flat timing, the budget, the partition's floorplan, scan shift, the
 # four-state check, the chip-feed latency and the SLVT share
