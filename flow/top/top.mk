@@ -82,12 +82,17 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/common/gds.py $(CHAN_GDS)
 flat_env = FLAT_NETLISTS="$(TOP)/6_final.v $(CHAN_NETLIST)" FLAT_TOP=$(TOP_TOP) FLAT_BLOCK=$(CHAN_TOP) \
   FLAT_SPEF=$(TOP)/6_final.spef FLAT_BLOCK_SPEF=$(CHAN_SPEF) FLAT_LIBS_SS="$(LIBS_SS)" FLAT_LIBS_FF="$(LIBS_FF)"
 
-$(TOP)/reports/flat_%.rpt: $(TOP)/6_final.odb $(CHAN_NETLIST) $(CHAN_SPEF) scripts/flat_timing.tcl \
-  constraints/$(TOP_TOP).%.sdc
-	$(flat_env) FLAT_SDC=constraints/$(TOP_TOP).$*.sdc FLAT_REPORT=$@ FLAT_PORTS=$(TOP)/reports/flat_ports_$*.rpt \
-	  FLAT_PORT_INSTANCES=$(TOP)/reports/flat_port_instances_$*.rpt FLAT_PORT_BUDGET=$(TOP)/reports/flat_port_budget_$*.rpt \
-	  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log) > /dev/null || \
-	  { grep -E "FLAT FAIL|ERROR" $(TOP)/logs/flat_$*.log | tail -5; rm -f $@; exit 1; }
+# $(1) mode, $(2) the top's constraints of that mode
+define flat_rule
+$(TOP)/reports/flat_$(1).rpt: $(TOP)/6_final.odb $(CHAN_NETLIST) $(CHAN_SPEF) scripts/flat_timing.tcl $(2)
+	$(flat_env) FLAT_SDC=$(2) FLAT_REPORT=$$@ FLAT_PORTS=$(TOP)/reports/flat_ports_$(1).rpt \
+	  FLAT_PORT_INSTANCES=$(TOP)/reports/flat_port_instances_$(1).rpt FLAT_PORT_BUDGET=$(TOP)/reports/flat_port_budget_$(1).rpt \
+	  $$(call PNR_RUN,scripts/flat_timing.tcl,$(TOP)/logs/flat_$(1).log) > /dev/null || \
+	  { grep -E "FLAT FAIL|ERROR" $(TOP)/logs/flat_$(1).log | tail -5; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call flat_rule,func,$(TOP_SDC)))
+$(eval $(call flat_rule,shift,$(TOP_SDC_SHIFT)))
 
 # the revised budget against flat timing: every port's outside part within its budget and every
 # slack through a port positive, in all eight instances, both modes and both corners
