@@ -453,14 +453,14 @@ grade's period. The plan was then fixed.
      - moderate
      - None: the registers are placed by timing, and the plan has the
        grade's places and stage 1 slack read.
-     - run record grade_1200 (``port_valid`` at x 444 um, +80.2 ps)
+     - run record grade_1200 (``port_valid`` at x 444 um, +84.7 ps at SS)
    * - G5
      - Five hold-side budgets (``dec_last``, ``scan_out``, ``chip_valid``,
        ``reg_write``, ``rst_n``) are lower than the earliest outside part
        of 1.1 less 30 ps.
      - minor
-     - The plan states the rule: a hold budget is never made looser than
-       the one it replaces (release 1.0's).
+     - The plan states the rule: a hold-side budget is never raised above
+       the one it replaces (release 1.0's), so the top keeps its room.
      - ``make g1200-budget-check``
    * - G6
      - The plan allowed the budget to be revised "at most once"; the

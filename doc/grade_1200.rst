@@ -206,8 +206,9 @@ budgets). The grade keeps the top's wires and band registers, whose delays
 do not scale with the period. Its first budget is therefore the latest
 outside part that flat timing of release 1.1 found over the eight
 instances at SS and FF plus 30 ps, and on the hold side the earliest less
-30 ps, both rounded outward to 5 ps. The hold side is never made looser
-than the budget that it replaces, here release 1.0's. The budget is revised
+30 ps, both rounded outward to 5 ps. A hold-side budget is never raised
+above the one that it replaces, here release 1.0's, so the top never gets
+less room on the hold side than before. The budget is revised
 exactly once, from flat timing of the grade's own pair of layouts. Each
 port is widened to its worst outside part there plus 30 ps where the first
 budget leaves less, and its hold side is lowered likewise. No budget is

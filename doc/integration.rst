@@ -511,6 +511,170 @@ commit.
    port budgets                 unchanged, and the revised budget holds in all eight contexts
    ===========================  ===================================================================
 
+1200 MHz grade
+--------------
+
+The 1200 MHz grade is release 1.1 implemented again for a core clock of
+0.833 ns at SS ("1200 MHz speed grade"). The RTL, the registers and the
+behaviour at the ports are those of release 1.1. Both levels are
+synthesized, placed and routed anew with LVT flops and with logic taken
+from RVT, LVT and SLVT by its timing, so the netlists, clock trees and
+timing views are new.
+
+For chip integration the grade replaces release 1.1 in place. The outline,
+pins, pin order, orientations and M6 corridor are those of release 1.0
+(sections Partition outline and pins, Placement in the top and M6
+corridor). The grade's floorplans take the layer and position of every pin
+from the release 1.0 floorplans instead of placing the pins from the
+netlist. The frozen check of each grade sign-off holds the ports, pins, pin
+order and outline against the release 1.0 layout of the same level, and
+also the places of the four SRAM macros in the partition and of the eight
+partitions in the top. In both grade sign-offs it found no change. The
+grade's hand-off LEF of the partition has the same 150 pin definitions as
+release 1.1's and no M6 obstruction inside the corridor. The scan chains
+keep their lengths (3,353 and 3,354 flops in the partition, 2,891 and 99
+in the top's own chains).
+
+``make g1200`` builds both levels to GDS and writes their views into
+``build/g1200/handoff/scdma_chan/`` and ``build/g1200/handoff/scdma_top/``,
+with the names, contents and manifest of section Hand-off views. The grade's
+top is built against the grade's partition views. ``make signoff-1200``
+builds both levels and runs the sign-off command and the project checks on
+them.
+
+.. table:: Clocks of the grade's top (mean arrival from the top's grade sign-off)
+
+   ========  ==========  ==========  =============  ===================
+   clock     functional  scan shift  uncertainty    mean arrival at the
+                                     setup / hold   registers, SS / TT
+                                                    / FF
+   ========  ==========  ==========  =============  ===================
+   ``clk``   0.833 ns    10 ns       30 / 8 ps      554 / 395 / 305 ps
+   ``hclk``  2.5 ns      10 ns       75 / 8 ps      108 / 78 / 61 ps
+   ========  ==========  ==========  =============  ===================
+
+Only the functional period of ``clk`` differs from release 1.1. The top's
+port budgets keep their values in picoseconds (section Port budgets), and
+the bounds on the core reset and on the bridge crossings become 833 ps.
+
+The partition's arcs below are read from the hand-off Liberty views of the
+grade and of release 1.1. They count from the partition's ``clk`` pin and
+so include its clock tree, and a setup time below zero means that the data
+may reach the pin after the clock edge does. The minimum period is the one
+that each view states for the partition's own paths.
+
+.. table:: Partition arcs, grade and release 1.1 (ps; hand-off Liberty, 40 ps slew at ``clk``, 20 ps at the data pin, 4 fF load, the larger of rise and fall, the worst bit of a bus)
+
+   ==========================  =====  =======  =====  =======
+   arc                         SS     SS 1.1   FF     FF 1.1
+   ==========================  =====  =======  =====  =======
+   minimum period              822.7  963.1    475.7  557.7
+   clock tree, latest          229.1  215.2    130.1  127.1
+   ``clk`` to ``dec_valid``    353.2  353.5    190.5  188.6
+   ``clk`` to ``dec_data``     500.2  401.7    252.2  204.9
+   ``clk`` to ``reg_rdata``    423.5  380.1    220.6  194.2
+   setup of ``chip_i``         -8.3   38.3     -16.8  5.0
+   setup of ``reg_wdata``      -22.8  6.0      -25.2  -9.8
+   setup of ``dec_ready``      -29.9  -5.5     -26.6  -16.7
+   ==========================  =====  =======  =====  =======
+
+Outputs leave up to 98.5 ps later at SS than in release 1.1
+(``dec_data``), and inputs may arrive up to 46.6 ps later (``chip_i``). A
+top built around release 1.1 must therefore be timed again with the
+grade's views.
+
+.. table:: Partition port budgets, functional mode (ps; min / max from the constraints, outside parts from flat timing of the grade)
+
+   ================  ============  ============  ================  ==================
+   port              release 1.1   grade         outside, latest   outside, earliest
+   ================  ============  ============  ================  ==================
+   ``rst_n``         -5 / 435      -10 / 335     211.4             16.2
+   ``chip_valid``    -5 / 390      -5 / 360      293.2             16.3
+   ``chip_i``        -5 / 505      -15 / 390     304.2             13.9
+   ``chip_q``        -5 / 455      -10 / 420     331.3             12.3
+   ``frame_start``   -5 / 295      -10 / 245     181.7             15.3
+   ``frame_number``  -5 / 475      -10 / 465     371.9             11.0
+   ``reg_write``     -5 / 390      -15 / 340     306.3             12.3
+   ``reg_read``      -5 / 330      -15 / 310     266.2             13.5
+   ``reg_addr``      -5 / 395      -15 / 370     349.5             13.1
+   ``reg_wdata``     -10 / 385     -15 / 410     360.7             12.3
+   ``reg_rdata``     -10 / 395     -25 / 300     265.9             0.1
+   ``dec_valid``     -15 / 620     -20 / 600     466.9             22.8
+   ``dec_data``      -30 / 490     -50 / 265     212.2             2.2
+   ``dec_last``      -15 / 410     -15 / 235     152.7             14.7
+   ``dec_ready``     0 / 455       -5 / 295      207.2             17.3
+   ``scan_en``       0 / 700       0 / 700       \-                \-
+   ``scan_in``       -40 / 550     -45 / 465     394.9             -12.4
+   ``scan_out``      -25 / 600     -25 / 595     486.7             12.7
+   ================  ============  ============  ================  ==================
+
+In the shift mode ``scan_in`` has a late budget of 3,365 ps (3,450 ps in
+release 1.1) and ``scan_out`` 3,495 ps (3,500 ps), ``scan_en`` keeps
+7,000 ps, and the other ports keep their functional budgets. The outside
+parts are the latest and earliest over the eight positions at SS and FF.
+Every one lies within the grade's budget in both modes, and the closest are
+``reg_addr`` at 349.5 ps against 370 ps and ``frame_number`` at 11.0 ps
+against -10 ps (``make g1200-budget-check``).
+
+Flat timing of the grade with its own constraints at 0.833 ns gives
++10.3 ps of setup at SS and +8.5 ps of hold at FF in every instance
+(``make g1200-flat-timing``). A first flat run had read release 1.1's top
+constraints at 1.0 ns, because the flat-timing target named fixed files.
+The target now takes each mode's constraints from the level's settings,
+and the outside parts came out the same to the last digit, since they do
+not depend on the period (run record grade_1200).
+
+Power and IR drop are measured by the grade's sign-offs at TT on the
+workload run, with the SRAM powers of section Estimates, and are estimates
+as in release 1.1. The workload runs ``clk`` at 0.834 ns, because the
+simulator rounds each half period to 1 ps.
+
+.. table:: Power and static IR drop, grade and release 1.1 (grade sign-offs with ``--record``, and the release run of run record release_1_1)
+
+   =====================================  ==============  ==============  =====
+   figure                                 grade           release 1.1     limit
+   =====================================  ==============  ==============  =====
+   partition power at TT                  36.59 mW        32.12 mW
+   partition standard-cell leakage at TT  0.041 mW        0.007 mW
+   partition IR drop, VDD and VSS         0.764%, 0.767%  0.634%, 0.665%  1.0%
+   top power at TT, partitions included   299.8 mW        262.7 mW
+   top IR drop, VDD and VSS               0.949%, 0.759%  0.833%, 0.763%  1.5%
+   both levels, VDD and VSS               1.713%, 1.526%  1.467%, 1.429%  2.5%
+   =====================================  ==============  ==============  =====
+
+The standard-cell leakage is summed from the instance table of each power
+report, without the SRAMs.
+
+Every flop of the partition is LVT, and so is every flop of the top but
+the two RVT flops with asynchronous clear of the core reset synchronizer.
+Each step from RVT to LVT or from LVT to SLVT costs about ten times the
+leakage of a cell at TT ("1200 MHz speed grade", section Threshold
+voltages). That plan estimated 0.11 mW of standard-cell leakage a partition
+at TT and about 0.8 mW at SS for an SLVT share of 32%. The grade's share is
+about a fifth of that. Sign-off computes power at TT only, and the leakage
+at SS has not been computed.
+
+.. table:: Cells by threshold voltage on the final netlists (``make g1200-checks``; taps, fillers, decaps and macros left out)
+
+   ==============  ======  =====  =====  ======  ==========
+   level           RVT     LVT    SLVT   total   SLVT share
+   ==============  ======  =====  =====  ======  ==========
+   ``scdma_chan``  18,520  9,246  2,005  29,771  6.73%
+   ``scdma_top``   8,819   4,032  1,090  13,941  7.82%
+   ==============  ======  =====  =====  ======  ==========
+
+The limit is 32% at each level.
+
+The grade is not signed off. The locked testbench's ``registers`` run
+fails at 0.833 ns on the RTL and on both netlists, because it assumes a
+core clock of exactly 1.0 ns, and the coverage and mutant checks need it
+to pass (verification, section "1200 MHz grade"). These stand in
+``tb/pending`` for both levels. Both grade sign-offs gave SIGNOFF OPEN
+with every other check passing, but for the top's check of the levels
+below, which stays open while the partition's run does. The partition has setup +15.0 ps at SS and
+hold +8.7 ps at FF, and the top +19.9 ps (``mac_ready`` into
+``u_mac_arbiter.mac_data[32]``) and +9.1 ps.
+
 Estimates
 ---------
 

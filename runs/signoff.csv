@@ -14,6 +14,21 @@ scdma_chan,setup_slack_ns,0.046132
 scdma_chan,synth_cells,24768
 scdma_chan,timed_endpoints,27618
 scdma_chan,wire_length_um,131133
+scdma_chan_1200,bench_despread_cycles,21888
+scdma_chan_1200,bench_frame_latency_cycles,22167
+scdma_chan_1200,bench_lanes,12
+scdma_chan_1200,cell_area_um2,4784.67
+scdma_chan_1200,core_area_um2,13237
+scdma_chan_1200,die_area_um2,14264.8
+scdma_chan_1200,excepted_endpoints,0
+scdma_chan_1200,exceptions,2
+scdma_chan_1200,hold_slack_ns,0.008701
+scdma_chan_1200,period_ns,0.833
+scdma_chan_1200,power_mw,36.594
+scdma_chan_1200,setup_slack_ns,0.014979
+scdma_chan_1200,synth_cells,24161
+scdma_chan_1200,timed_endpoints,27618
+scdma_chan_1200,wire_length_um,132145
 scdma_chan_eco1,bench_despread_cycles,21888
 scdma_chan_eco1,bench_frame_latency_cycles,22167
 scdma_chan_eco1,bench_lanes,12
@@ -46,6 +61,23 @@ scdma_top,setup_slack_ns,0.10165
 scdma_top,synth_cells,9451
 scdma_top,timed_endpoints,13304
 scdma_top,wire_length_um,199990
+scdma_top_1200,bench_despread_cycles,21888
+scdma_top_1200,bench_frame_latency_cycles,22167
+scdma_top_1200,bench_lanes,12
+scdma_top_1200,cell_area_um2,2079.36
+scdma_top_1200,core_area_um2,18067.1
+scdma_top_1200,despread_lane_cycles,262656
+scdma_top_1200,die_area_um2,146627
+scdma_top_1200,excepted_endpoints,320
+scdma_top_1200,exceptions,14
+scdma_top_1200,hold_slack_ns,0.009052
+scdma_top_1200,max_delays_ns,0.833
+scdma_top_1200,period_ns,0.833
+scdma_top_1200,power_mw,299.835
+scdma_top_1200,setup_slack_ns,0.019932
+scdma_top_1200,synth_cells,9373
+scdma_top_1200,timed_endpoints,13304
+scdma_top_1200,wire_length_um,198597
 scdma_top_eco1,bench_despread_cycles,21888
 scdma_top_eco1,bench_frame_latency_cycles,22167
 scdma_top_eco1,bench_lanes,12
