@@ -135,6 +135,57 @@ anything. In the final pair neither level falls under the margins, and
 both databases are saved unchanged. The hold repair behind a setup repair
 has therefore not run.
 
+Against release 1.1
+-------------------
+
+Figures from the sign-off reports of release 1.1's release run and of the
+grade's record runs, and instance counts from the final netlists. Slacks
+are in ps, 1.1 at 1.0 ns and the grade at 0.833 ns. Power and IR drop are
+estimates (typical-only SRAM views, stated macro powers), and the top's
+power includes its eight partitions.
+
+.. table:: Release 1.1 and the 1200 MHz grade
+
+   ============================  ===============  ===================  =======  ========
+   figure                        partition 1.1    partition 1200       top 1.1  top 1200
+   ============================  ===============  ===================  =======  ========
+   setup, func, SS               +46.1            +15.0                +101.7   +19.9
+   setup, func, TT               +215.0           +91.5                +154.1   +99.8
+   setup, func, FF               +264.6           +119.4               +172.7   +141.1
+   setup, shift, SS              +6,209.1         +6,311.9             +714.7   +582.8
+   hold, func, SS                +25.5            +15.3                +37.0    +18.7
+   hold, func, TT                +17.5            +13.0                +20.9    +13.8
+   hold, func, FF                +9.3             +8.7                 +9.2     +9.1
+   hold, shift, FF               +9.3             +8.7                 +9.2     +9.1
+   synthesized cells             24,841           24,161               9,451    9,373
+   placed cells                  29,033           29,771               13,952   13,941
+   cell area (um2)               4,695.5          4,784.7              2,108.1  2,079.4
+   utilization of the core       53.9%            54.6%                \-       \-
+   clock tree buffers            247              225                  207      239
+   hold buffers                  2,590            3,739                575      569
+   other buffers                 971              967                  3,461    3,460
+   RVT share                     89.4%            62.2%                92.1%    63.3%
+   LVT share                     10.6%            31.1%                7.9%     28.9%
+   SLVT share                    0.0%             6.7%                 0.0%     7.8%
+   power on the workload (mW)    32.12            36.59                262.72   299.84
+   leakage, SRAMs included (mW)  0.522            0.557                0.003    0.027
+   clock power (mW)              1.79             2.22                 2.09     2.46
+   static IR drop, VDD           0.634%           0.764%               0.833%   0.949%
+   static IR drop, VSS           0.665%           0.767%               0.763%   0.759%
+   wire length (um)              131,225          132,145              199,990  198,597
+   wire length on M6 (um)        5,600            6,273                36,709   34,874
+   least late budget gap         37.1 (scan_out)  20.5 (reg_addr)      \-       \-
+   least early budget gap        13.6 (dec_data)  21.0 (frame_number)  \-       \-
+   ============================  ===============  ===================  =======  ========
+
+Hold buffers are RVT in the partition (2,599 ``BUFx2`` and 1,140
+``BUFx4``), where the plan expected about 3,500. At the top 525 are RVT,
+3 LVT and 41 SLVT, which hold repair sized up on paths that are also long
+at SS. Summed over the levels the IR drop is 1.713% on VDD and 1.526% on
+VSS, against the 2.5% limit; the plan estimated 1.66% and 1.62%. The
+budget gaps are each port's budget less its worst outside part in the
+eight contexts, from the budget checks of the two releases.
+
 Sign-off
 --------
 

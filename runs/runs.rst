@@ -238,3 +238,53 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - die 14,265 / 146,627 um2
      - release_1_1
+   * - 1200 MHz grade, first placement
+     - partition
+     - placement, clock ideal
+     - +32.1
+     - 0
+     - -18.6 (before hold repair)
+     -
+     -
+     - 6,877 um2 of cells, 52% placed
+     - grade_1200
+   * - 1200 MHz grade, first pair
+     - partition, top
+     - GDS, ECO stage
+     - +12.3 / +0.5 (top -16.2 before one ECO round)
+     - 0
+     - +8.2 / +9.4
+     - 0 (390 tracks on the first global route)
+     - 0 router
+     - 3,600 hold buffers in the partition; SLVT 1,941 of 31,741
+     - grade_1200
+   * - 1200 MHz grade, LVT clock tree at the top (not kept)
+     - top
+     - GDS, ECO stage
+     - +4.5 (-12.7 before one ECO round)
+     - 0
+     - +8.9
+     - 0
+     - 0 router
+     - band registers at 502 ps instead of 602 ps at SS
+     - grade_1200
+   * - 1200 MHz grade, pins of 1.0, first budget
+     - partition, top
+     - GDS, flat timing
+     - +11.1 / +22.6
+     - 0
+     - +8.6 / +7.0
+     - 0
+     - 0 router
+     - budget broken: ``reg_wdata`` 376.5 ps against 345 ps
+     - grade_1200_budget
+   * - 1200 MHz grade, record runs
+     - partition, top
+     - sign-off, OPEN at both levels (the locked testbench's registers run)
+     - +15.0 / +19.9
+     - 0
+     - +8.7 / +9.1
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2; SLVT 6.7% / 7.8%
+     - grade_1200
