@@ -45,11 +45,11 @@ step eco1-function signoff run signoff/scdma_chan_eco1.toml -j "$jobs" --out bui
 # the partition's flow through global placement, with its floorplan, early and equivalence checks
 step chan-place make ci-chan
 
-# the 1200 MHz grade: the bench at its period, and its partition through global placement with
-# the same checks
+# the 1200 MHz grade: its partition through global placement with the same checks, which also
+# writes the grade's design files, and the bench at its period
+step g1200-place make g1200-ci-chan
 step g1200-function signoff run signoff/scdma_chan_1200.toml -j "$jobs" --out build/ci/g1200-function \
   --only lock,design,bench
-step g1200-place make g1200-ci-chan
 
 # the top's synthesis, which needs no partition views, and its early constraint checks
 step top-synth make synth-top
