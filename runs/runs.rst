@@ -288,3 +288,14 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - die 14,265 / 146,627 um2; SLVT 6.7% / 7.8%
      - grade_1200
+   * - release run (1.2), with releases 1.0 and 1.1 again
+     - partition, top
+     - sign-off of the grade with release bars, FAIL at both levels (the
+       locked testbench's registers run); 1.0 and 1.1 PASS
+     - +15.0 / +19.9 (grade)
+     - 0
+     - +8.7 / +9.1 (grade)
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2; SLVT 6.7% / 7.8%
+     - release_1_2
