@@ -541,6 +541,12 @@ with the names, contents and manifest of section Hand-off views. The grade's
 top is built against the grade's partition views. ``make signoff-1200``
 builds both levels and runs the sign-off command and the project checks on
 them.
+The grade's views for integration are those of the release run of run
+record release_1_2, built on a fresh clone of commit ``88f62a3``, whose
+manifests name that commit with a clean tree. Its sign-off verdict is
+FAIL at both levels for the locked testbench's ``registers`` run alone
+(verification document, section 1200 MHz grade): the views meet every
+physical and timing check, and the grade is not a signed-off release.
 
 .. table:: Clocks of the grade's top (mean arrival from the top's grade sign-off)
 
