@@ -4,11 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
 mkdir -p build/ci
 
+# a step's lines go to its lane's output; its verdict to the lane's result file
 step() {
   local name=$1
   shift
@@ -16,49 +14,67 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$result"
     echo "   pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "fail $name" >> "$result"
     echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
   grep -E "^(SIGNOFF|figures:)" "$log" | sed 's/^/   /' || true
 }
 
-# function: the model, then each level's bench, coverage and mutants
-step model-tests python3 -m pytest -q tests/model
-step chan-function signoff run signoff/scdma_chan.toml -j "$jobs" --out build/ci/chan-function \
-  --only lock,design,bench,coverage,mutants
-step top-function signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/top-function \
-  --only lock,design,bench,coverage,mutants
-step xcheck make xcheck
-step feed-latency make feed-latency
+# lane 1, function: the model, then each level's bench, coverage and mutants, and the RTL
+# simulations of the four-state check and the chip-feed latency
+lane_function() {
+  step model-tests python3 -m pytest -q tests/model
+  step chan-function signoff run signoff/scdma_chan.toml -j "$jobs" --out build/ci/chan-function \
+    --only lock,design,bench,coverage,mutants
+  step top-function signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/top-function \
+    --only lock,design,bench,coverage,mutants
+  step xcheck make xcheck
+  step feed-latency make feed-latency
+}
 
-# release 1.1: the ECO's patch applied to a copy of the released sources, and the bench on the
-# patched RTL with the patched testbench
-step eco1-patch make eco1-src
-step eco1-function signoff run signoff/scdma_chan_eco1.toml -j "$jobs" --out build/ci/eco1-function \
-  --only lock,design,bench
+# lane 2, releases and layout: release 1.1's patch applied to a copy of the released sources
+# with the bench on the patched RTL; the partition's flow through global placement with its
+# floorplan, early and equivalence checks; the 1200 MHz grade's partition through global
+# placement with the same checks, which also writes the grade's design files, and the bench at
+# its period; the top's synthesis, which needs no partition views, and its early constraint checks
+lane_layout() {
+  step eco1-patch make eco1-src
+  step eco1-function signoff run signoff/scdma_chan_eco1.toml -j "$jobs" --out build/ci/eco1-function \
+    --only lock,design,bench
+  step chan-place make ci-chan
+  step g1200-place make g1200-ci-chan
+  step g1200-function signoff run signoff/scdma_chan_1200.toml -j "$jobs" --out build/ci/g1200-function \
+    --only lock,design,bench
+  step top-synth make synth-top
+  step top-early signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/top-early \
+    --early build/top/synth/scdma_top.v
+}
 
-# the partition's flow through global placement, with its floorplan, early and equivalence checks
-step chan-place make ci-chan
+# the lanes share no output and run side by side; each lane's lines are printed when it ends
+rm -f build/ci/lane_*.out build/ci/lane_*.result
+( result=build/ci/lane_layout.result; : > "$result"; lane_layout > build/ci/lane_layout.out 2>&1 ) &
+layout_pid=$!
+( result=build/ci/lane_function.result; : > "$result"; lane_function > build/ci/lane_function.out 2>&1 )
+wait "$layout_pid"
+cat build/ci/lane_function.out build/ci/lane_layout.out
 
-# the 1200 MHz grade: its partition through global placement with the same checks, which also
-# writes the grade's design files, and the bench at its period
-step g1200-place make g1200-ci-chan
-step g1200-function signoff run signoff/scdma_chan_1200.toml -j "$jobs" --out build/ci/g1200-function \
-  --only lock,design,bench
-
-# the top's synthesis, which needs no partition views, and its early constraint checks
-step top-synth make synth-top
-step top-early signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/top-early \
-  --early build/top/synth/scdma_top.v
+# a lane that ended without a verdict for each of its steps fails the run
+expected=12
+passed=$(cat build/ci/lane_*.result | grep -c '^pass ')
+failed=$(cat build/ci/lane_*.result | grep -c '^fail ')
+failures=$(grep -h '^fail ' build/ci/lane_*.result | cut -d' ' -f2 | tr '\n' ' ')
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "ci: $((passed + failed)) verdicts for $expected steps"
+  failed=$((failed + expected - passed - failed))
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $failures"
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
