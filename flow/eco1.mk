@@ -4,6 +4,8 @@
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/status_bit0.patch
+# release 1.2.1: the correction of the bench lines that the patch adds, applied after it
+ECO1_BENCH_PATCH := tb/eco1_bench.patch
 ECO1_CHAN := $(ECO1)/chan
 ECO1_TOP := $(ECO1)/top
 ECO1_HANDOFF := $(ECO1)/handoff
@@ -25,13 +27,15 @@ eco1-src: $(ECO1)/src.done
 
 # the released sources with the patch applied, and design files that point into the copy
 $(ECO1)/src.stamp: FORCE
-	@$(STAMP) $@ $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py designs/scdma_chan.json designs/scdma_top.json
+	@$(STAMP) $@ $(ECO1_PATCH) $(ECO1_BENCH_PATCH) $(ECO1_SOURCES) scripts/eco_design.py designs/scdma_chan.json \
+	  designs/scdma_top.json
 
 $(ECO1)/src.done: $(ECO1)/src.stamp
 	@echo "eco1: patch applied to a copy of rtl/ and tb/"
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb $(ECO1_SRC)/
 	@patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO1_SRC) < $(ECO1_PATCH) > $(ECO1)/patch.log
+	@patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH) >> $(ECO1)/patch.log
 	@python3 scripts/eco_design.py designs/scdma_chan.json $(ECO1_SRC) > $(ECO1_CHAN_DESIGN)
 	@python3 scripts/eco_design.py designs/scdma_top.json $(ECO1_SRC) > $(ECO1_TOP_DESIGN)
 	@touch $@

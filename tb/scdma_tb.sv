@@ -102,23 +102,31 @@ module scdma_tb;
     .scan_out     (scan_out)
   );
 
-  // clocks
-  real period_ns = 1.0;
+  // clocks. The core clock's period comes from +period_ns= (1.0 ns if none), the fabric clock's from +hclk_ns=
+  // (2.5 ns, 400 MHz, if none), and the fabric clock starts +hclk_offset_ns= after time 0 (0.37 ns if none), so
+  // that the two clocks drift through every phase. Every wait that the specification states in hclk cycles or in
+  // time is taken from hclk edges or from the time, and every wait stated in clk cycles from clk edges, so the
+  // bench holds at any pair of periods.
+  function automatic real real_plusarg(input string name, input real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  real period_ns = real_plusarg("period_ns", 1.0);
+  real hclk_ns = real_plusarg("hclk_ns", 2.5);
+  real hclk_offset_ns = real_plusarg("hclk_offset_ns", 0.37);
   int unsigned cycle = 0;
   int unsigned hcycle = 0;
 
   initial begin : core_clock
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // 2.5 ns with an odd offset, so the two clocks drift through every phase
-  localparam real HCLK_HALF_NS = 1.25;
-
   initial begin : fabric_clock
-    #0.37;
-    forever #(HCLK_HALF_NS) hclk = ~hclk;
+    #(hclk_offset_ns);
+    forever #(hclk_ns / 2.0) hclk = ~hclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -818,7 +826,7 @@ module scdma_tb;
         data_index = address_index;
         error_cycle = 0;
         if (data_index >= 0)
-          transfer_start_time[data_index] = $realtime - HCLK_HALF_NS;
+          transfer_start_time[data_index] = $realtime - hclk_ns / 2.0;
         if (data_index >= 0 && transfer_write[data_index])
           hwdata = transfer_wdata[data_index];
         if (next < count) begin
@@ -838,7 +846,7 @@ module scdma_tb;
           transfer_rdata[data_index] = rdata_now;
           transfer_error[data_index] = error_now;
           transfer_end[data_index] = hcycle;
-          transfer_end_time[data_index] = $realtime - HCLK_HALF_NS;
+          transfer_end_time[data_index] = $realtime - hclk_ns / 2.0;
           if (error_now === 1'b1 && !error_cycle)
             report_error($sformatf("ERROR response to 0x%04h lasted one cycle", transfer_address[data_index]));
           if (error_now !== 1'b1 && error_cycle)
@@ -1042,20 +1050,66 @@ module scdma_tb;
     release_core_reset();
   endtask
 
+  // An access that starts within 12 hclk cycles after rst_n rises at the pin may get ERROR and have no effect, or
+  // OKAY and take effect (specification, Resets). The core side settles in 12 clk cycles, and the accesses that a
+  // run depends on start after the fabric's window, which is measured in time from the release at the pin.
+  localparam int RESET_WINDOW_HCLK = 12;
+
   task automatic settle_core;
     wait_cycles(12);
     core_settled = 1;
+    while ($realtime <= core_release_time + RESET_WINDOW_HCLK * hclk_ns)
+      @(negedge clk);
+  endtask
+
+  // The two clocks' relative phase repeats only at a rising hclk edge that falls at the same point of the clk
+  // period. Trials that measure a distance in clk cycles through the bridge start at such an edge, with the phase
+  // of the run's first aligned edge as the reference, so that the bridge's latency in clk cycles is the same in
+  // every trial whatever the two periods. The phase repeats within one common period of the clocks, at most as
+  // many hclk cycles as the clk period has picoseconds.
+  longint clk_rise_ps = -1;
+  longint clk_period_ps = 0;
+  longint phase_reference_ps = -1;
+
+  task automatic align_clocks;
+    realtime now;
+    longint phase;
+    longint edges;
+    if (clk_period_ps == 0) begin
+      @(posedge clk);
+      now = $realtime;
+      clk_rise_ps = longint'(now * 1000.0);
+      @(posedge clk);
+      now = $realtime;
+      clk_period_ps = longint'(now * 1000.0) - clk_rise_ps;
+    end
+    edges = 0;
+    forever begin
+      @(posedge hclk);
+      now = $realtime;
+      phase = (longint'(now * 1000.0) - clk_rise_ps) % clk_period_ps;
+      if (phase_reference_ps < 0)
+        phase_reference_ps = phase;
+      if (phase == phase_reference_ps)
+        break;
+      edges++;
+      if (edges > clk_period_ps + 1) begin
+        report_error($sformatf("no rising hclk edge at %0d ps into the clk period within %0d hclk cycles",
+                               phase_reference_ps, edges));
+        break;
+      end
+    end
   endtask
 
   task automatic assert_fabric_reset;
     @(posedge hclk);
-    #0.71;
+    #(0.284 * hclk_ns);
     hresetn = 1'b0;
   endtask
 
   task automatic release_fabric_reset;
     @(posedge hclk);
-    #0.93;
+    #(0.372 * hclk_ns);
     hresetn = 1'b1;
     fabric_release_hcycle = hcycle;
     fabric_release_time = $realtime;
@@ -1078,7 +1132,7 @@ module scdma_tb;
     repeat (4) @(posedge hclk);
     if (hreadyout !== 1'b1)
       report_error($sformatf("hreadyout is %b during the first hresetn", hreadyout));
-    #0.93;
+    #(0.372 * hclk_ns);
     hresetn = 1'b1;
     fabric_release_hcycle = hcycle;
     settle_core();
@@ -1435,10 +1489,10 @@ module scdma_tb;
     test_last_frame_read();
   endtask
 
-  // one frame of channel 1 waits behind the blocked link, which opens some cycles after an even hclk edge. A read
-  // follows 800 hclk cycles after that edge, so only the opening moves the read against the frame's last beat,
-  // and the distance between them measures the distance between the read strobe and the frame's last word at the
-  // partition's pins up to a constant.
+  // one frame of channel 1 waits behind the blocked link, which opens some cycles after an hclk edge at the same
+  // phase of clk in every trial. A read follows 800 hclk cycles after that edge, so only the opening moves the read
+  // against the frame's last beat, and the distance between them measures the distance between the read strobe and
+  // the frame's last word at the partition's pins up to a constant.
   localparam int NO_DISTANCE = 1 << 30;
 
   task automatic link_read_trial(input int open_delay, input int index, output logic [31:0] value,
@@ -1450,7 +1504,8 @@ module scdma_tb;
     drive_stray_chips(1, 128, 1'b1);
     wait_cycles(1500);
     end_before = frame_end_cycle[1];
-    @(negedge hclk iff hcycle % 2 == 0);
+    align_clocks();
+    @(negedge hclk);
     fork
       begin
         repeat (open_delay) @(posedge clk);
@@ -1623,7 +1678,6 @@ module scdma_tb;
     join
     okay_count += int'(error === 1'b0);
     settle_core();
-    // past the 12 hclk cycles after rst_n in which an access may still get ERROR
     wait_cycles(20);
     check_register(target, 32'd0, mask, $sformatf("register written %0d cycles before rst_n", delay));
   endtask
@@ -1851,7 +1905,7 @@ module scdma_tb;
     pulse_core_reset(16);
     repeat (offset) @(posedge hclk);
     ahb_access(write, target, data, WORD, value, error);
-    early = transfer_start_time[0] - core_release_time < 24 * HCLK_HALF_NS;
+    early = transfer_start_time[0] - core_release_time < RESET_WINDOW_HCLK * hclk_ns;
     if (early && error === 1'b0)
       okay_inside++;
     else if (early)
@@ -1890,7 +1944,7 @@ module scdma_tb;
     if (transfer_end[0] - fabric_release_hcycle < 32 || transfer_waits[0] == 0)
       report_error($sformatf("first read after hresetn finished %0d cycles after it, with %0d wait cycles",
                              transfer_end[0] - fabric_release_hcycle, transfer_waits[0]));
-    if (transfer_start_time[0] - fabric_release_time > 2 * HCLK_HALF_NS)
+    if (transfer_start_time[0] - fabric_release_time > hclk_ns)
       report_error("the first read after hresetn did not start in the first cycle");
 
     // hresetn, then a write
@@ -2753,10 +2807,38 @@ module scdma_tb;
              order_first_run, order_grants - order_first_run);
   endtask
 
-  // directed contention runs, after a core reset that clears the registers part of the run
-  task automatic test_contention;
+  // a write that starts inside the 12 hclk cycles after rst_n rises, where the specification (Resets) lets it end
+  // either way: with ERROR and no effect, or with OKAY and its effect. It is judged by its answer, read back once
+  // the window has passed, and the register is then written back to its reset value.
+  task automatic write_in_reset_window(input int offset);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    logic [15:0] target;
+    realtime start;
+    target = channel_address(7, FRAME_CONFIG);
+    data = 32'h0021_3043 & FRAME_CONFIG_MASK;
     pulse_core_reset(16);
+    repeat (offset) @(posedge hclk);
+    ahb_access(1'b1, target, data, WORD, value, error);
+    start = transfer_start_time[0] - core_release_time;
+    if (start >= RESET_WINDOW_HCLK * hclk_ns)
+      report_error($sformatf("the write meant for the reset window started %0.3f ns after rst_n rose, after the window",
+                             start));
+    if (error !== 1'b0 && error !== 1'b1)
+      report_error($sformatf("the write %0.3f ns after rst_n rose ended with hresp %b", start, error));
     settle_core();
+    check_register(target, error === 1'b0 ? data : 32'd0, FRAME_CONFIG_MASK,
+                   $sformatf("FRAME_CONFIG written %0.3f ns after rst_n rose, answered %0s", start,
+                             error === 1'b0 ? "OKAY" : "ERROR"));
+    $display("write %0.3f ns after rst_n rose, inside the reset window: %0s", start, error === 1'b0 ? "OKAY" : "ERROR");
+    write_register(target, 32'd0);
+  endtask
+
+  // directed contention runs, after a core reset that clears the registers part of the run; the reset's first
+  // write starts inside the reset window
+  task automatic test_contention;
+    write_in_reset_window(4);
     wait_cycles(20);
     test_write_strobe();
     test_status_start();
