@@ -21,7 +21,11 @@ write_verilog -remove_cells {FILLER*} $::env(FLOW_OUT)/6_final.v
 # parasitics and the timing they give
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/6_final.spef
-read_spef $::env(FLOW_OUT)/6_final.spef
+foreach corner $::flow_corners { read_spef -corner $corner $::env(FLOW_OUT)/6_final.spef }
+# the constraints again, as the ECO stage and sign-off read them: after the parasitics, so that
+# the port budgets' reference latencies come from the extracted clock tree
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 flow_timing_reports final
 
 # abstract for the top, with the M6 corridor open to its routing

@@ -22,7 +22,11 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(FLOW_OUT)/6_final.v
 # extracted parasitics and the timing they give
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/6_final.spef
-read_spef $::env(FLOW_OUT)/6_final.spef
+foreach corner $::flow_corners { read_spef -corner $corner $::env(FLOW_OUT)/6_final.spef }
+# the constraints again, as the ECO stage and sign-off read them: after the parasitics, so that
+# the port budgets' reference latencies come from the extracted clock tree
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 top_report final.rpt [slack_lines]
 report_checks -path_delay max -corner ss -group_path_count 10 > $::env(FLOW_REPORTS)/final_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 > $::env(FLOW_REPORTS)/final_hold.rpt
