@@ -36,13 +36,15 @@ lane_function() {
   step feed-latency make feed-latency
 }
 
-# lane 2, releases and layout: release 1.1's patch applied to a copy of the released sources
-# with the bench on the patched RTL; the partition's flow through global placement with its
+# lane 2, releases and layout: release 1.1's patch applied to a copy of the released sources;
+# every bench run of that copy at five core periods and two hclk phases (make bench-periods); the
+# sign-off bench on the patched RTL; the partition's flow through global placement with its
 # floorplan, early and equivalence checks; the 1200 MHz grade's partition through global
 # placement with the same checks, which also writes the grade's design files, and the bench at
 # its period; the top's synthesis, which needs no partition views, and its early constraint checks
 lane_layout() {
   step eco1-patch make eco1-src
+  step bench-periods make bench-periods THREADS="$jobs"
   step eco1-function signoff run signoff/scdma_chan_eco1.toml -j "$jobs" --out build/ci/eco1-function \
     --only lock,design,bench
   step chan-place make ci-chan
@@ -63,7 +65,7 @@ wait "$layout_pid"
 cat build/ci/lane_function.out build/ci/lane_layout.out
 
 # a lane that ended without a verdict for each of its steps fails the run
-expected=12
+expected=13
 passed=$(cat build/ci/lane_*.result | grep -c '^pass ')
 failed=$(cat build/ci/lane_*.result | grep -c '^fail ')
 failures=$(grep -h '^fail ' build/ci/lane_*.result | cut -d' ' -f2 | tr '\n' ' ')

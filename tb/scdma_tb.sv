@@ -1070,11 +1070,14 @@ module scdma_tb;
   longint clk_rise_ps = -1;
   longint clk_period_ps = 0;
   longint phase_reference_ps = -1;
+  int unsigned aligned_cycles = 0;
 
   task automatic align_clocks;
     realtime now;
     longint phase;
     longint edges;
+    int unsigned start;
+    start = cycle;
     if (clk_period_ps == 0) begin
       @(posedge clk);
       now = $realtime;
@@ -1099,6 +1102,9 @@ module scdma_tb;
         break;
       end
     end
+    // the watchdog bounds the run's own cycles, so the wait for the phase is added to it
+    watchdog_cycles += cycle - start;
+    aligned_cycles += cycle - start;
   endtask
 
   task automatic assert_fabric_reset;
@@ -1145,6 +1151,8 @@ module scdma_tb;
   task automatic finish_run;
     wait_cycles(300);
     $display("%0d packets and %0d words checked", packets_seen, words_seen);
+    $display("run ended at clk cycle %0d, hclk cycle %0d; watchdog at clk cycle %0d, %0d of them waits for the clocks' phase",
+             cycle, hcycle, watchdog_cycles, aligned_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
