@@ -878,9 +878,10 @@ accepted at once but waits with ``hreadyout`` low until 32 ``hclk`` cycles
 have passed and the acknowledge is low. A core access takes at most about
 14 ``clk`` cycles (request synchronizer 2, decode 1, band registers to the
 partition 3, the partition's read 2, band registers back 3, acknowledge 2
-and margin), under 6 ``hclk`` cycles, and the acknowledge synchronizer adds
-2 more, so 32 cycles leave a wide margin and an acknowledge of an abandoned
-access can never complete a new one. Neither reset can create or repeat a
+and margin): 5.6 ``hclk`` cycles at the 1.0 ns core clock, 4.7 at 0.833 ns
+and 6.2 at 1.1 ns. The acknowledge synchronizer adds 2 more, so 32 cycles
+leave a wide margin at any core period under 5 ns, and an acknowledge of an
+abandoned access can never complete a new one. Neither reset can create or repeat a
 core access.
 
 Scan
