@@ -7,7 +7,8 @@ architecture (R1 to R11). The second read the specification and interface
 description that replaced it (S1 to S16). A third set of cases (P1 to P5)
 came from a further reading of the architecture. The change of release 1.1
 was reviewed in the same way (E1 to E10), and so was the plan of the
-1200 MHz grade (G1 to G9). Each row gives the failing
+1200 MHz grade (G1 to G9). Two findings on the records of release 1.2
+(V1 and V2) were fixed in release 1.2.1. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -429,7 +430,16 @@ grade's period. The plan was then fixed.
        is locked for the grade, so the run stands in ``tb/pending`` and the
        grade is not signed off.
      - sign-off bench of both grade levels; run record grade_1200 (the
-       registers run at 0.833, 0.9, 0.95 and 1.0 ns)
+       registers run at 0.833, 0.9, 0.95 and 1.0 ns). Release 1.2.1 fixed
+       the testbench, with no change to the design: every wait that the
+       specification gives in ``hclk`` cycles or in time is taken from
+       ``hclk`` edges or the time, the accesses that a run depends on
+       start after the reset window, one write inside it is judged by its
+       answer, and trials that measure a distance through the bridge start
+       at one phase of the two clocks. ``make bench-periods`` (twelve runs
+       at five core periods and two ``hclk`` phases, all passing) and the
+       sign-off bench, coverage, mutants and gate-level runs of both grade
+       levels at 0.833 ns cover it (run record release_1_2_1).
    * - G2
      - ``mac_ready`` into ``u_mac_arbiter.mac_data`` needs 65.3 ps at SS,
        but the plan added the gains of removing hold buffers and of SLVT,
@@ -489,6 +499,39 @@ grade's period. The plan was then fixed.
      - minor
      - The plan cites the measurement beside its estimate.
      - hold reports of the grade partition; sign-off hold at FF
+
+Release 1.2 records
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The final stage's own report (``final.rpt``) read the constraints
+       before the parasitics, so the reference latency of the port budgets
+       came from placement estimates: the grade top's setup read +4.4 ps
+       there against +15.2 ps in the ECO stage and sign-off.
+     - minor
+     - Both levels' final stages read the parasitics for each corner and
+       then the constraints again, as the ECO stage does. Reports only:
+       the database, DEF, netlist and GDS are written before.
+     - release run of 1.2.1: ``final.rpt`` against the ECO stage's figures
+       at every level of the three builds, and the six DEFs' sha256 sums
+       against release 1.2's (run record release_1_2_1)
+   * - V2
+     - In the release run of 1.2 the sign-off of release 1.0 reported the
+       lock check as not applicable, since the lock folder was put beside
+       the clone only after that run.
+     - minor
+     - The release procedure (README, Release procedure) puts the lock
+       folder in place and runs ``signoff lock`` before the first step.
+     - release run of 1.2.1: lock passes in all six sign-off runs
 
 Results
 -------

@@ -435,6 +435,13 @@ while it stands. ``ready_low`` passes at 0.833 ns, but its read latency
 varies by one cycle with the ``hclk`` phase there, so it passes by the
 phase that the run happens to have.
 
+Release 1.2.1 fixed the testbench, with no change to the grade's RTL,
+constraints or layouts: its waits follow the clock in which the
+specification states them, and its bridge trials start at one phase of the
+two clocks (verification document, section "Release 1.2.1"). The grade's
+sign-off then passed at both levels with the release bars, and
+``tb/pending`` is empty (run record release_1_2_1).
+
 Flow and sign-off settings
 --------------------------
 

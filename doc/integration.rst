@@ -542,11 +542,12 @@ top is built against the grade's partition views. ``make signoff-1200``
 builds both levels and runs the sign-off command and the project checks on
 them.
 The grade's views for integration are those of the release run of run
-record release_1_2, built on a fresh clone of commit ``88f62a3``, whose
-manifests name that commit with a clean tree. Its sign-off verdict is
-FAIL at both levels for the locked testbench's ``registers`` run alone
-(verification document, section 1200 MHz grade): the views meet every
-physical and timing check, and the grade is not a signed-off release.
+record release_1_2_1, built on a fresh clone of commit ``afdc3c3``, whose
+manifests name that commit with a clean tree. Their layouts are those of
+release 1.2, byte for byte (the DEFs' sha256 sums in that record), since
+release 1.2.1 changed the testbench and the final stage's reports only.
+Its sign-off verdict is SIGNOFF PASS at both levels with the release bars:
+the grade is a signed-off release.
 
 .. table:: Clocks of the grade's top (mean arrival from the top's grade sign-off)
 
@@ -671,13 +672,11 @@ at SS has not been computed.
 
 The limit is 32% at each level.
 
-The grade is not signed off. The locked testbench's ``registers`` run
-fails at 0.833 ns on the RTL and on both netlists, because it assumes a
-core clock of exactly 1.0 ns, and the coverage and mutant checks need it
-to pass (verification, section "1200 MHz grade"). These stand in
-``tb/pending`` for both levels. Both grade sign-offs gave SIGNOFF OPEN
-with every other check passing, but for the top's check of the levels
-below, which stays open while the partition's run does. The partition has setup +15.0 ps at SS and
+The grade is signed off in release 1.2.1. Release 1.2's testbench failed
+its ``registers`` run at 0.833 ns, because it assumed a core clock of
+exactly 1.0 ns, and release 1.2.1 fixed the testbench (verification,
+sections "1200 MHz grade" and "Release 1.2.1"). Both grade sign-offs of
+the release run gave SIGNOFF PASS with the release bars. The partition has setup +15.0 ps at SS and
 hold +8.7 ps at FF, and the top +19.9 ps (``mac_ready`` into
 ``u_mac_arbiter.mac_data[32]``) and +9.1 ps.
 

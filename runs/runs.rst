@@ -299,3 +299,26 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - 0 router, 0 DRC
      - die 14,265 / 146,627 um2; SLVT 6.7% / 7.8%
      - release_1_2
+   * - release run (1.2.1): the testbench at any core period, the grade
+       and releases 1.0 and 1.1 with release bars
+     - partition, top
+     - sign-off with release bars, PASS at all six levels; layouts
+       byte-identical to 1.2's
+     - +15.0 / +19.9 (grade)
+     - 0
+     - +8.7 / +9.1 (grade)
+     - 0
+     - 0 router, 0 DRC
+     - die 14,265 / 146,627 um2; SLVT 6.7% / 7.8%
+     - release_1_2_1
+   * - ``make bench-periods`` (release run)
+     - top bench
+     - twelve runs at five core periods and two ``hclk`` offsets: 120 of
+       120 pass; release 1.2's bench fails ``registers`` at four periods
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2_1
