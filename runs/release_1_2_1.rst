@@ -179,7 +179,7 @@ both netlists. Before the release run, a build of the release 1.1 testbench
 in that simulator, outside sign-off, with two debug prints added and before
 the watchdog change, passed all 120 runs of the five periods and two
 offsets as well. That build first failed the STATUS trials
-at 0.833 ns, because a helper function that read ``$realtime`` got whole
+at 0.833 ns, because a function that read ``$realtime`` got whole
 nanoseconds there (a measured ``clk`` period of 1,000 ps); the testbench now
 reads the time in the task itself.
 
