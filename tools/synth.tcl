@@ -77,6 +77,12 @@ set_keep_registers
 set_design_rules -same_polarity -keep_cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
+# clock gates from register enables, where a build asks for them; their test enables are
+# joined to scan_en in the layout
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
