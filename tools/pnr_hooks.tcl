@@ -6,6 +6,13 @@ proc flow_stage_checks {args} {
   check_run $args
 }
 
+# hold repair of the ends that miss the margin alone, where a build asks for it; by default the
+# repair also pads ends that meet the margin narrowly
+proc flow_hold_repair_options {} {
+  if {[info exists ::hold_repair_misses_only] && $::hold_repair_misses_only} { return -hold_missed_only }
+  return {}
+}
+
 # the tree builder spends skew on timing unless it is bounded
 proc flow_clock_tree_options {max_skew} {
   return [list -max_skew $max_skew]
