@@ -42,7 +42,7 @@ export FLOW_HOOKS := $(PNR_HOOKS)
 export THREADS
 
 STAMP := flow/common/stamp.sh
-COMMON_TCL := flow/common/load.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/pins.tcl \
+COMMON_TCL := flow/common/load.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/pins.tcl \
   $(PNR_HOOKS)
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))')
 
@@ -62,7 +62,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) final-chan final-top handoff
+	$(MAKE) final-chan final-top handoff-levels
 	status=0; \
 	signoff run signoff/scdma_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/scdma_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -104,13 +104,13 @@ clean-chan:
 # synthesis
 $(CHAN)/synth.stamp: FORCE
 	@$(STAMP) $@ $(CHAN_DESIGN) $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) "=VT=$(VT)" "=DONT_USE=$(DONT_USE)" \
-	  $(if $(SYNTH_EFFORT),"=SYNTH_EFFORT=$(SYNTH_EFFORT)")
+	  $(if $(SYNTH_EFFORT),"=SYNTH_EFFORT=$(SYNTH_EFFORT)") $(if $(SYNTH_CLOCK_GATE),"=SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE)")
 
 $(CHAN)/synth/$(CHAN_TOP).v: $(CHAN)/synth.stamp
 	@echo "synthesis: $(CHAN_TOP)"
 	@rm -rf $(CHAN)/synth && mkdir -p $(CHAN)/synth
 	@SYNTH_TOP=$(CHAN_TOP) SYNTH_DESIGN=$(CHAN_DESIGN) SYNTH_OUT=$(CHAN)/synth SYNTH_SDC=$(CHAN_SDC) \
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	  $(call SYNTH_RUN,$(CHAN)/synth/synth) > $(CHAN)/synth/synth.log 2>&1 || \
 	  { tail -20 $(CHAN)/synth/synth.log; exit 1; }
 	@grep -h "cells," $(CHAN)/synth/synth.log | tail -1
@@ -210,6 +210,8 @@ include flow/handoff.mk
 -include flow/top/top.mk
 include flow/eco1.mk
 include flow/grade1200/grade.mk
+include flow/lp/lp.mk
 -include scripts/checks.mk
 -include scripts/eco1_scan_test.mk
 -include scripts/pictures.mk
+-include scripts/hold_causes.mk

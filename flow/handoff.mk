@@ -26,8 +26,14 @@ CHAN_LIB_FF := $(HANDOFF_CHAN)/$(CHAN_TOP)_ff.lib
 # corners' files give every net the same capacitance
 CHAN_SPEF := $(HANDOFF_CHAN)/$(CHAN_TOP)_ss.spef
 
+.PHONY: handoff-levels
+handoff-levels: $(HANDOFF_CHAN)/MANIFEST $(HANDOFF_TOP)/MANIFEST
+
+# in a build of its own folder, handoff names that build's views
+ifneq ($(ECO1_LEVELS)$(G1200_LEVELS)$(LP_LEVELS),)
 .PHONY: handoff
-handoff: $(HANDOFF_CHAN)/MANIFEST $(HANDOFF_TOP)/MANIFEST
+handoff: handoff-levels
+endif
 
 $(HANDOFF_CHAN)/MANIFEST: FORCE $(addprefix $(HANDOFF_CHAN)/,$(HANDOFF_CHAN_VIEWS))
 	@flow/handoff/manifest.sh $(HANDOFF_CHAN) $(HANDOFF_CHAN_VIEWS)

@@ -282,6 +282,9 @@ close $handle
 # scan flops
 set swapped [scan_swap $scan_pairs $scan_exclude scan_en]
 puts "scan: $swapped flops swapped"
+if {[info exists scan_gate_enables]} {
+  puts "scan: [scan_gate_test_enables scan_en] clock gate test enables joined to scan_en"
+}
 global_connect
 
 # checks

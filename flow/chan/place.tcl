@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/checks.tcl
 source flow/chan/settings.tcl
 
@@ -20,12 +21,20 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch scan_en
 
 # scan chains by location, then a tree for scan_en
+set order_file scan_chains.txt
+if {[info exists scan_order] && $scan_order eq "clock"} { set order_file scan_chains_place.txt }
 set stitched [scan_stitch $scan_pairs $scan_exclude $scan_chains 10.0 scan_in scan_out \
-  $::env(FLOW_OUT)/scan_chains.txt]
+  $::env(FLOW_OUT)/$order_file]
 puts "scan: $stitched flops in $scan_chains chains"
 set levels [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 16 12.0]
 puts "scan: scan_en tree of $levels levels"
 global_placement -incremental -timing_driven -density $place_density
+
+# spare cells in free stretches of the rows, ahead of legalization
+if {[info exists spare_mixes]} {
+  lassign [spare_insert spare $spare_radius $spare_mixes] groups cells
+  puts "spares: $cells cells in $groups groups"
+}
 
 # repair and legalization
 estimate_parasitics -placement

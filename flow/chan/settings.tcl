@@ -73,3 +73,5 @@ set groute_slack_floor -20
 
 # a speed grade sets its own values over these
 if {[info exists ::env(FLOW_GRADE_DIR)]} { source $::env(FLOW_GRADE_DIR)/chan.tcl }
+# so does a build of its own, such as the low-power base
+if {[info exists ::env(FLOW_BUILD_DIR)]} { source $::env(FLOW_BUILD_DIR)/chan.tcl }

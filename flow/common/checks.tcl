@@ -1,8 +1,30 @@
 # every endpoint timed and every register clocked
 proc check_constraints {report} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks > $report]} {
+  if {![check_setup_report $report -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -generated_clocks]} {
     error "check: constraints leave endpoints, ports or clocks untimed; see $report"
   }
+}
+
+# check_setup into a report, where spare flops, whose clock pins are tied off, alone may stand
+# as unclocked
+proc check_setup_report {report args} {
+  if {[check_setup {*}$args > $report]} { return 1 }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set section ""
+  set faults 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {[string match "Warning:*" $line]} {
+      set section [expr {[string match "*unclocked register/latch pins*" $line] ? "unclocked" : "other"}]
+      if {$section eq "other"} { incr faults }
+      continue
+    }
+    if {$section ne "unclocked" || ![string match "spare_*/CLK" [string trim $line]]} { incr faults }
+  }
+  return [expr {!$faults}]
 }
 
 # macros placed, fixed, inside the core, on the manufacturing grid, apart, and turned only as allowed

@@ -11,10 +11,11 @@ if {[llength $flow_corners] > 1} {
   foreach lib $::env(FLOW_LIBS_[string toupper $flow_corners]) { read_liberty $lib }
 }
 
-# the checks by which a stage ends, and a bound on the clock tree's skew; the tool's hooks
-# make them binding where the tool has the means
+# the checks by which a stage ends, a bound on the clock tree's skew and the options of hold
+# repair; the tool's hooks make them binding where the tool has the means
 proc flow_stage_checks {args} {}
 proc flow_clock_tree_options {max_skew} { return {} }
+proc flow_hold_repair_options {} { return {} }
 
 proc flow_read_design {} {
   if {[info exists ::env(FLOW_DB_IN)]} {
@@ -57,10 +58,10 @@ proc flow_timing_reports {stage} {
 # hold repair with a larger margin on the input ports: their delays are lowered for a second
 # pass, and the constraints are read again afterwards
 proc flow_repair_hold {clock margin port_margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[flow_hold_repair_options]
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -min [expr {$margin - $port_margin}] [all_inputs -no_clocks]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[flow_hold_repair_options]
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }

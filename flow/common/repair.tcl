@@ -93,7 +93,7 @@ proc eco_repair {figures} {
       repair_timing -setup -setup_margin [eco_margin setup]
       set hold [tcl::mathfunc::min {*}[lmap corner $::flow_corners { worst_slack -min -corner $corner }]]
     }
-    if {$hold < [eco_margin hold]} { repair_timing -hold -hold_margin [eco_margin hold] }
+    if {$hold < [eco_margin hold]} { repair_timing -hold -hold_margin [eco_margin hold] {*}[flow_hold_repair_options] }
   }
   eco_read_mode func
 }

@@ -165,3 +165,223 @@ proc scan_enable_tree {port buffer_cell max_fanout group_um} {
   }
   return $level
 }
+
+# clock gates that synthesis inferred have their test enable tied off; in shift every gate
+# must pass the clock, so each test enable goes to the scan enable net
+proc scan_gate_test_enables {enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $enable} continue
+    set old [$test getNet]
+    if {$old ne "NULL"} { $test disconnect }
+    $test connect $enable
+    incr joined
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] } else { incr loads }
+      }
+      if {!$loads} {
+        foreach tie $ties { odb::dbInst_destroy $tie }
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  return $joined
+}
+
+# clock nets from a register's clock pin up to the root, through buffers, inverters and gates,
+# as a list of driving instances from the root down
+proc scan_clock_drivers {inst} {
+  set drivers {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set drivers [linsert $drivers 0 $driver]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+# the nodes below one node, visited nearest first from where the chain stands
+proc scan_tree_walk {node children centres position} {
+  if {![dict exists $children $node]} { return [list [list $node] [dict get $centres $node]] }
+  set left [dict get $children $node]
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach child $left {
+      lassign [dict get $centres $child] x y
+      set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set child [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lassign [scan_tree_walk $child $children $centres $position] part position
+    lappend order {*}$part
+  }
+  return [list $order $position]
+}
+
+# Chains ordered along the built clock tree: neighbours share a leaf buffer where they can, and
+# otherwise part as far down the tree as the order allows. Neighbours on different branches see
+# skew and the derate of their unshared clock paths, and their scan paths took most of the hold
+# buffers when the chains followed placement alone. Each entry of domains is a list of port bits
+# and the flops that those chains share.
+proc scan_restitch_by_clock {in_port out_port domains order_file} {
+  set block [ord::get_db_block]
+  set handle [open $order_file w]
+  puts $handle "# chain position instance (each stage inverts: SDFH has only QN)"
+  set total 0
+  foreach {bits flops} $domains {
+    set heads {}
+    set tails {}
+    foreach bit $bits {
+      lappend heads [scan_head_net [$block findBTerm "$in_port\[$bit\]"]]
+      lappend tails [scan_tail_load [$block findBTerm "$out_port\[$bit\]"]]
+    }
+    set start [[lindex [[$block findBTerm "$in_port\[[lindex $bits 0]\]"] getBPins] 0] getBBox]
+    set order [scan_clock_order $flops [list [$start xMin] [$start yMin]]]
+    set count [llength $order]
+
+    set first 0
+    set index 0
+    foreach bit $bits {
+      set last [expr {($index + 1) * $count / [llength $bits]}]
+      set previous [lindex $heads $index]
+      set position 0
+      foreach inst [lrange $order $first [expr {$last - 1}]] {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set previous [scan_net_of $inst QN]
+        puts $handle "$bit $position [$inst getName]"
+        incr position
+      }
+      set tail [lindex $tails $index]
+      $tail disconnect
+      $tail connect $previous
+      set first $last
+      incr index
+    }
+    incr total $count
+  }
+  close $handle
+  return $total
+}
+
+# the net into a chain's head: the scan input's net, behind any port buffers; inverters end the
+# walk, so that the head keeps the polarity of the port
+proc scan_head_net {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      foreach out [[$iterm getInst] getITerms] { if {[$out isOutputSignal]} { set next [$out getNet] } }
+    }
+    if {$next eq "" || $next eq "NULL"} { return $net }
+    set net $next
+  }
+}
+
+# the pin that a chain's last stage drives toward the scan output: back from the port through
+# buffers whose output feeds nothing else, so that moving the pin moves no functional load;
+# inverters end the walk, so that the moved pin sees the chain's own polarity
+proc scan_tail_load {bterm} {
+  set load $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {$driver eq "" || $loads > 1 || ![string match BUF* [[$driver getMaster] getName]]} { return $load }
+    set load [$driver findITerm A]
+    set net [$load getNet]
+  }
+}
+
+# flops in the order of a walk over their clock tree, nearest branch first from a start point;
+# each node's place is the centre of the flops below it
+proc scan_clock_order {flops start} {
+  set children [dict create]
+  set sums [dict create]
+  set instances [dict create]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set parent ROOT
+    set path {}
+    foreach driver [scan_clock_drivers $inst] {
+      set node [$driver getName]
+      lappend path $node
+      if {![dict exists $children $parent] || $node ni [dict get $children $parent]} {
+        dict lappend children $parent $node
+      }
+      set parent $node
+    }
+    set leaf "flop:[$inst getName]"
+    dict lappend children $parent $leaf
+    dict set instances $leaf $inst
+    foreach node [list ROOT {*}$path $leaf] {
+      if {[dict exists $sums $node]} {
+        lassign [dict get $sums $node] sx sy n
+        dict set sums $node [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+      } else {
+        dict set sums $node [list $x $y 1]
+      }
+    }
+  }
+  set centres [dict create]
+  dict for {node sum} $sums {
+    lassign $sum sx sy n
+    dict set centres $node [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  set order [lindex [scan_tree_walk ROOT $children $centres $start] 0]
+  if {[llength $order] != [llength $flops]} { error "scan: [llength $order] of [llength $flops] flops ordered" }
+  return [lmap leaf $order { dict get $instances $leaf }]
+}
+
+# buffers and inverters that drive nothing once the chains moved, as many levels as there are
+proc scan_remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} continue
+      if {[$inst isDoNotTouch]} continue
+      set output ""
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/reports.tcl
 
@@ -62,6 +63,23 @@ clock_tree_synthesis -clk_nets [list $root_net hclk] -root_buf $clock_root_cell 
   -buf_list $clock_cells -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
 
+# each clock's chain again, in the order of the built tree
+if {[info exists scan_order] && $scan_order eq "clock"} {
+  set flops [scan_flops $scan_pairs $scan_exclude]
+  set domains {}
+  foreach {clock bit} $scan_chains {
+    set members [dict create]
+    foreach cell [all_registers -clock $clock -cells] { dict set members [[sta::sta_to_db_inst $cell] getName] 1 }
+    lappend domains [list $bit] [lmap inst $flops {
+      if {![dict exists $members [$inst getName]]} continue
+      set inst
+    }]
+  }
+  set stitched [scan_restitch_by_clock scan_in scan_out $domains $::env(FLOW_REPORTS)/scan_chains.txt]
+  puts "scan: $stitched flops in [expr {[llength $scan_chains] / 2}] chains along the clock trees"
+  puts "scan: [scan_remove_dead_buffers] buffers left driving nothing removed"
+}
+
 # timing repair keeps the trees as built, so that the port registers stay at the mean
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -78,7 +96,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[flow_hold_repair_options]
 detailed_placement
 check_placement
 # Timed ends are not checked behind the tree, where the reference pins of the port budgets leave

@@ -11,6 +11,9 @@ flow_read_design
 # the chains stitched after the first placement
 set swapped [scan_swap $scan_pairs $scan_exclude scan_en]
 puts "scan: $swapped flops swapped"
+if {[info exists scan_gate_enables]} {
+  puts "scan: [scan_gate_test_enables scan_en] clock gate test enables joined to scan_en"
+}
 
 read_sdc $::env(FLOW_SDC)
 flow_set_rc

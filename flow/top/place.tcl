@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
 source flow/top/reports.tcl
@@ -71,6 +72,12 @@ puts "scan: scan_en tree of $levels levels"
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets scan_en_tree_*]
 
+# spare cells in free stretches of the rows, ahead of legalization
+if {[info exists spare_mixes]} {
+  lassign [spare_insert spare $spare_radius $spare_mixes] groups cells
+  puts "spares: $cells cells in $groups groups"
+}
+
 # repair in the band, with a buffer at every port
 estimate_parasitics -placement
 buffer_ports
@@ -81,7 +88,7 @@ detailed_placement
 check_placement
 
 # checks, in which rst_n needs no input delay, as it is asynchronous and has a maximum delay
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $::env(FLOW_REPORTS)/place_constraints.rpt]} {
+if {![check_setup_report $::env(FLOW_REPORTS)/place_constraints.rpt -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
   error "place: constraints leave endpoints or clocks untimed; see place_constraints.rpt"
 }
 check_supply_pins

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports -slew_margin 15
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[flow_hold_repair_options]
 detailed_placement
 global_route -end_incremental
 check_placement

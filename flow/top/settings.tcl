@@ -56,3 +56,5 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # a speed grade sets its own values over these
 if {[info exists ::env(FLOW_GRADE_DIR)]} { source $::env(FLOW_GRADE_DIR)/top.tcl }
+# so does a build of its own, such as the low-power base
+if {[info exists ::env(FLOW_BUILD_DIR)]} { source $::env(FLOW_BUILD_DIR)/top.tcl }

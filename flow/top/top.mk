@@ -34,12 +34,12 @@ flat-timing: $(TOP)/reports/flat_timing.rpt
 $(TOP)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
 	  "=VT=$(VT)" "=DONT_USE=$(TOP_DONT_USE)" "=BLACKBOXES=$(CHAN_TOP)" \
-	  $(if $(SYNTH_EFFORT),"=SYNTH_EFFORT=$(SYNTH_EFFORT)")
+	  $(if $(SYNTH_EFFORT),"=SYNTH_EFFORT=$(SYNTH_EFFORT)") $(if $(SYNTH_CLOCK_GATE),"=SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE)")
 
 $(TOP)/synth/$(TOP_TOP).v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	SYNTH_TOP=$(TOP_TOP) SYNTH_DESIGN=$(TOP_DESIGN) SYNTH_OUT=$(TOP)/synth SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=$(CHAN_TOP) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=$(CHAN_TOP) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	  $(call SYNTH_RUN,$(TOP)/synth/synth) > $(TOP)/synth/synth.log 2>&1 || \
 	  { tail -20 $(TOP)/synth/synth.log; exit 1; }
 	grep -h "cells," $(TOP)/synth/synth.log | tail -1
