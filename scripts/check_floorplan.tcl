@@ -194,7 +194,9 @@ set scan_count 0
 set plain_left {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $scan_masters} { incr scan_count }
+  set excluded 0
+  foreach pattern $scan_exclude { if {[string match $pattern [$inst getName]]} { set excluded 1 } }
+  if {$master in $scan_masters && !$excluded} { incr scan_count }
   if {$master in $plain_masters} { lappend plain_left [$inst getName] }
 }
 set unexcluded {}
@@ -206,7 +208,11 @@ foreach name $plain_left {
 verdict scan_swapped [expr {$scan_count > 0 && [llength $unexcluded] == 0}] \
   "$scan_count scan flops, [llength $plain_left] plain flops left, [llength $unexcluded] of them not excluded"
 
-set handle [open $::env(FLOW_OUT)/scan_chains.txt]
+# chains as the placement stage stitched them; a build that stitches them again along the clock
+# tree keeps that order in a file of its own
+set order_file scan_chains.txt
+if {[info exists scan_order] && $scan_order eq "clock"} { set order_file scan_chains_place.txt }
+set handle [open $::env(FLOW_OUT)/$order_file]
 set chain_members [dict create]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue

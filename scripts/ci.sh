@@ -41,7 +41,9 @@ lane_function() {
 # sign-off bench on the patched RTL; the partition's flow through global placement with its
 # floorplan, early and equivalence checks; the 1200 MHz grade's partition through global
 # placement with the same checks, which also writes the grade's design files, and the bench at
-# its period; the top's synthesis, which needs no partition views, and its early constraint checks
+# its period; release 1.3's partition (the lp build: inferred clock gates, spare cells) through
+# global placement with the same checks; the top's synthesis, which needs no partition views, and
+# its early constraint checks
 lane_layout() {
   step eco1-patch make eco1-src
   step bench-periods make bench-periods THREADS="$jobs"
@@ -51,6 +53,7 @@ lane_layout() {
   step g1200-place make g1200-ci-chan
   step g1200-function signoff run signoff/scdma_chan_1200.toml -j "$jobs" --out build/ci/g1200-function \
     --only lock,design,bench
+  step lp-place make lp-ci-chan
   step top-synth make synth-top
   step top-early signoff run signoff/scdma_top.toml -j "$jobs" --out build/ci/top-early \
     --early build/top/synth/scdma_top.v
@@ -65,7 +68,7 @@ wait "$layout_pid"
 cat build/ci/lane_function.out build/ci/lane_layout.out
 
 # a lane that ended without a verdict for each of its steps fails the run
-expected=13
+expected=14
 passed=$(cat build/ci/lane_*.result | grep -c '^pass ')
 failed=$(cat build/ci/lane_*.result | grep -c '^fail ')
 failures=$(grep -h '^fail ' build/ci/lane_*.result | cut -d' ' -f2 | tr '\n' ' ')

@@ -8,7 +8,7 @@ PICTURE_COLOURS := 64
 
 .PHONY: pictures
 pictures: $(PICTURES)/chan_place.png $(PICTURES)/chan_final.png $(PICTURES)/top_final.png $(PICTURES)/chan_eco1.png \
-  $(PICTURES)/chan_1200.png $(PICTURES)/top_1200.png
+  $(PICTURES)/chan_1200.png $(PICTURES)/top_1200.png $(PICTURES)/chan_lp.png $(PICTURES)/top_lp.png
 
 define picture_copy
 $(PICTURES)/$(1).png: $(2)
@@ -21,5 +21,7 @@ $(eval $(call picture_copy,top_final,$(TOP)/reports/6_final.png,1200))
 $(eval $(call picture_copy,chan_eco1,$(ECO1_CHAN)/reports/6_final.png,800))
 $(eval $(call picture_copy,chan_1200,$(G1200)/chan/reports/6_final.png,800))
 $(eval $(call picture_copy,top_1200,$(G1200)/top/reports/6_final.png,1200))
+$(eval $(call picture_copy,chan_lp,$(LP)/chan/reports/6_final.png,800))
+$(eval $(call picture_copy,top_lp,$(LP)/top/reports/6_final.png,1200))
 
 endif

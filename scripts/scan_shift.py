@@ -277,7 +277,8 @@ def main():
     netlists = [args.netlist]
 
     lengths = read_chains(args.chains)
-    scan_cells = sum(1 for master, _ in top_cells if master.startswith("SDF"))
+    # spare flops stand outside the chains until an ECO joins them
+    scan_cells = sum(1 for master, name in top_cells if master.startswith("SDF") and not name.startswith("spare_"))
     if scan_cells != sum(lengths.values()):
         fail(f"{args.netlist} has {scan_cells} scan flops and {args.chains} lists {sum(lengths.values())}"
              " (chain order and netlist from different runs?)")
@@ -293,7 +294,7 @@ def main():
         block_text = module_text(args.block_netlist, args.block)
         block_cells = instances(block_text)
         block_lengths = read_chains(args.block_chains)
-        block_scan = sum(1 for master, _ in block_cells if master.startswith("SDF"))
+        block_scan = sum(1 for master, name in block_cells if master.startswith("SDF") and not name.startswith("spare_"))
         if block_scan != sum(block_lengths.values()):
             fail(f"{args.block_netlist} has {block_scan} scan flops and {args.block_chains} lists "
                  f"{sum(block_lengths.values())}")
