@@ -1,0 +1,259 @@
+include = "signoff/scdma_chan.limits.toml"
+design = "build/eco1/scdma_chan.json"
+
+# release 1.3: the sources of release 1.1 implemented anew for power and area, with inferred clock
+# gates, chains along the clock tree and spare-cell groups
+
+[files]
+synth = "build/lp/chan/synth/scdma_chan.v"
+def = "build/lp/chan/6_final.def"
+gds = "build/lp/chan/6_final.gds"
+
+# the outline, pins and SRAM places of release 1.1, so that the top's floorplan and the partition's abstract stay valid
+[frozen]
+start = "build/eco1/chan/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*", "hold*", "rebuffer*", "remap*", "input*", "output*", "clkbuf_*", "clock_macro_*", "scan_en_tree_*",
+  "lanes*", "chip_*_q*", "reg_*_q*", "frame_*_q*", "dec_ready_q*", "rst_n_q*", "u_streams.*", "u_drain.*",
+  "u_sequencer.*", "u_queue.*", "u_regs.*", "u_pass_ctrl.*", "u_writer.*", "u_write_buffer.*", "u_gate_despread*",
+  "u_chip_store.held_data*", "u_chip_store.read_q*", "u_decoder.busy_q*", "u_decoder.u_input.*", "u_decoder.u_branch.*",
+  "u_decoder.u_acs.*", "u_decoder.u_traceback.*", "u_decoder.u_output.*", "u_decoder.u_packer.*",
+  "u_decoder.u_decisions.u_macro_*", "eco1_cell_*"]
+reason = "the partition is synthesized and placed anew, so every standard cell of release 1.1 is gone or moved; only the four SRAM macros (u_chip_store.u_ram0-2.u_macro, u_decoder.u_decisions.u_macro) keep their places"
+
+# power on the workload: release 1.1's 32.12 mW less 1.12 mW (5.3%) of the 21.1 mW beside the
+# fixed 11 mW of the SRAM figure; cell area 2% below release 1.1's 4,695.5 um2, spare cells included
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4601.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scdma_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scdma_chan.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# port budgets, revised once from flat timing: the worst outside part in the eight contexts at SS and
+# FF with a margin of 30 ps; the first entry of each mode holds for every port, and the named ones
+# tighten it to each port's own budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.000, 0.295]
+output_ns = [-0.010, 0.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["chip_valid"]
+modes = ["func"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["chip_i*"]
+modes = ["func"]
+input_ns = [-0.005, 0.505]
+
+[[timing.port]]
+name = ["chip_q*"]
+modes = ["func"]
+input_ns = [-0.005, 0.455]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["func"]
+input_ns = [-0.005, 0.295]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["func"]
+input_ns = [-0.005, 0.475]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.005, 0.435]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["func"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["func"]
+input_ns = [-0.005, 0.330]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["func"]
+input_ns = [-0.005, 0.395]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["func"]
+input_ns = [-0.010, 0.385]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["func"]
+output_ns = [-0.010, 0.395]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["func"]
+input_ns = [0.000, 0.455]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["func"]
+output_ns = [-0.015, 0.620]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["func"]
+output_ns = [-0.030, 0.490]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["func"]
+output_ns = [-0.015, 0.410]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.000, 0.700]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.040, 0.550]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.600]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.000, 0.295]
+output_ns = [-0.010, 0.395]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["chip_valid"]
+modes = ["shift"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["chip_i*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.505]
+
+[[timing.port]]
+name = ["chip_q*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.455]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["shift"]
+input_ns = [-0.005, 0.295]
+
+[[timing.port]]
+name = ["frame_number*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.475]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [-0.005, 0.435]
+
+[[timing.port]]
+name = ["reg_write"]
+modes = ["shift"]
+input_ns = [-0.005, 0.390]
+
+[[timing.port]]
+name = ["reg_read"]
+modes = ["shift"]
+input_ns = [-0.005, 0.330]
+
+[[timing.port]]
+name = ["reg_addr*"]
+modes = ["shift"]
+input_ns = [-0.005, 0.395]
+
+[[timing.port]]
+name = ["reg_wdata*"]
+modes = ["shift"]
+input_ns = [-0.010, 0.385]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["shift"]
+output_ns = [-0.010, 0.395]
+
+[[timing.port]]
+name = ["dec_ready"]
+modes = ["shift"]
+input_ns = [0.000, 0.455]
+
+[[timing.port]]
+name = ["dec_valid"]
+modes = ["shift"]
+output_ns = [-0.015, 0.620]
+
+[[timing.port]]
+name = ["dec_data*"]
+modes = ["shift"]
+output_ns = [-0.030, 0.490]
+
+[[timing.port]]
+name = ["dec_last"]
+modes = ["shift"]
+output_ns = [-0.015, 0.410]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.000, 7.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.040, 3.450]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.025, 3.500]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[15]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "FRAME_CONFIG has no field in bits 11, 15 and 31 to 24, and it is the only writable channel register"

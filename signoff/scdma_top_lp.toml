@@ -1,0 +1,173 @@
+include = "signoff/scdma_top.limits.toml"
+design = "build/eco1/scdma_top.json"
+
+# release 1.3: the sources of release 1.1 implemented anew for power and area at both levels, with
+# the lp partition's hand-off views
+[vars]
+top = "build/lp/top"
+chan = "build/lp/chan"
+handoff = "build/lp/handoff/scdma_chan"
+
+[files]
+synth = "$top/synth/scdma_top.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
+
+# the floorplan of release 1.1: outline, pins and the eight partitions' places stay
+[frozen]
+start = "build/eco1/top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*", "load_slew*", "rebuffer*", "hold*", "remap*", "input*", "output*", "max_length*", "scan_en_tree_*",
+  "clk_root*", "clkbuf_*", "g_stream*", "g_column*", "u_mac_arbiter.*", "u_bridge_core.*", "u_bridge_fabric.*",
+  "u_frame_timing.*", "u_chip_feed.*", "u_core_reset_sync.*", "u_fabric_reset_sync.*"]
+reason = "the top is synthesized and placed anew, so every standard cell of release 1.1 is gone or moved; only the eight partitions (u_chan0 to u_chan7) keep their places"
+
+# power on the workload: eight partitions at their goal of 31.0 mW leave the top's own logic 6.0 mW
+# (release 1.1: 5.8 mW); cell area no more than release 1.1's, spare cells included
+[[goal]]
+figure = "power_mw"
+max = 254.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2108.1
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scdma_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scdma_top.shift.sdc"]
+
+# every port's driver and load, as the constraints set them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports, idle in the functional mode with a small budget, and with a third of the period in shift
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# the fabric reset releases with the pin on an hclk edge, as the AHB-Lite inputs do
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 1.0]
+
+# in shift the functional ports keep their functional budgets, though they carry nothing then
+[[timing.port]]
+name = ["chip_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["frame_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["mac_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["mac_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["hreadyout", "hrdata", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 1.2]
+
+# the hardened partition, placed eight times, with its hand-off views, which the top reads too
+[[macro]]
+name = "scdma_chan"
+lef = "$handoff/scdma_chan.lef"
+gds = "$handoff/scdma_chan.gds"
+lib = { slow = "$handoff/scdma_chan_ss.lib", typical = "$handoff/scdma_chan_tt.lib", fast = "$handoff/scdma_chan_ff.lib" }
+
+# the SRAMs inside it, with models of their own because the kit's don't match their pins
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# bridge handshake, each bit into a two-flop synchronizer of the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fabric.bridge_request*"]
+to = ["u_bridge_core.u_request_sync.stage1*"]
+reason = "four-phase request from the fabric side, held high until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.bridge_ack*"]
+to = ["u_bridge_fabric.u_ack_sync.stage1*"]
+reason = "four-phase acknowledge from the core side, held high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.core_ready*"]
+to = ["u_bridge_fabric.u_ready_sync.stage1*"]
+reason = "core-in-reset flag, low from the core reset until the request is seen low"
+
+# bridge data, held stable by the handshake and taken behind the synchronizers above
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.bridge_global*", "u_bridge_fabric.bridge_addr*", "u_bridge_fabric.bridge_write*",
+  "u_bridge_fabric.bridge_wdata*"]
+to = ["u_bridge_core.request_global*", "u_bridge_core.request_addr*", "u_bridge_core.request_write*",
+  "u_bridge_core.request_wdata*"]
+reason = "address and write data, held while the request is high and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.bridge_rdata*"]
+to = ["u_bridge_fabric.hrdata*"]
+reason = "read data, held from the acknowledge until the request falls and taken by the fabric side on the synchronized acknowledge"
+
+# the core reset, asserted asynchronously into its reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "outside pin, asynchronous to both clocks"
+
+# AHB-Lite fields that the bridge does not use
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "burst type, protection and the sequential flag of htrans carry nothing the register bridge needs"
+
+# scan flops, enable and chains come with the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
