@@ -533,6 +533,135 @@ Release 1.2 records
        folder in place and runs ``signoff lock`` before the first step.
      - release run of 1.2.1: lock passes in all six sign-off runs
 
+Release 1.3 plan
+----------------
+
+The plan of release 1.3 (its own document, "Power and area recovery") was
+given to a reviewer who had no part in it, with the requirements, the
+targets of the release, release 1.1's sign-off outputs and databases and
+the trial builds of the ``lp`` flow. The reviewer recomputed the plan's
+tables from those outputs, ran the project's scan-shift check on the trial
+netlists and timed them read-only. The plan and the flow were then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The scan-shift check on the trial partition: chain 1 inverts once
+       where 0 is expected, 385 mismatches; at the top the partitions'
+       odd chains fail alike. Stitching again after the clock tree moved
+       the input of a repair's inverter to the new last stage, and the
+       equivalence checks, which hold ``scan_en`` at 0 and leave the scan
+       outputs out, cannot see it.
+     - serious
+     - The walks from a scan port to a chain's first or last stage pass
+       only non-inverting buffers, so the moved pin sees the chain's own
+       polarity; the plan states that the re-stitch keeps each chain's
+       polarity.
+     - ``make lp-own-checks`` (scan shift through both levels' chains) in
+       the release run (run record release_1_3)
+   * - L2
+     - Hold repair of misses alone in the partition left the worst hold at
+       0.6 ps after detailed routing, against the 4 to 6 ps that flat
+       timing takes off a block's hold.
+     - serious
+     - Item 3 is kept to the top; the partition keeps the padding of hold
+       repair (684 hold buffers, sign-off hold 10.8 ps in the trial).
+     - flat timing of the lp pair in all eight contexts (``make
+       lp-checks``) and both levels' sign-off hold at FF
+   * - L3
+     - The plan's own figures gave item 1 about 1.0 mW against 1.12 mW
+       asked, and the estimate counted the 1,008 already gated bits as
+       new and left out the gates' own power and the clock tree.
+     - moderate
+     - Item 1 splits the 2,484 gated bits (1,476 free, 1,008 behind RTL
+       gates, 91 left ungated), counts the gates and the leaf buffers, and
+       says that the measured power decides.
+     - sign-off power of the lp partition (run record release_1_3)
+   * - L4
+     - "No implementation changes" the SRAMs' 13.98 mW: a clock gate on
+       each SRAM clock pin would, since the chip SRAMs are enabled in 6.5
+       to 7.1% of the workload's cycles.
+     - moderate
+     - The plan gives the reason it stays out: the gate changes the
+       netlist at the macro's pins, where the equivalence checks compare
+       it with the RTL, so it needs an RTL change.
+     - none; stated as outside the release
+   * - L5
+     - The spare flop (``DFFHQNx1``) has no scan input, so a metal-only
+       fix that uses it adds a register that no chain reaches.
+     - moderate
+     - The spare flop is ``SDFHx1`` with every input tied, excluded from
+       the chains by name until an ECO joins it; the scan-shift check
+       counts it out by the same name.
+     - ``make lp-spares``, ``make lp-own-checks`` and the floorplan check
+       of the lp partition
+   * - L6
+     - At the top no group holds a multiplexer's AO22 with an inverter,
+       each kind but the nearest group lies up to 30 to 36 um away, and
+       the spares are 1.8% of the cells, not about 1%.
+     - moderate
+     - The top's second mix carries an inverter; the plan states the
+       reach of each kind (about 32 um at the top) and the share, which
+       the narrow band, channels and margins force for a 20 um reach;
+       ``scripts/spare_table.py`` reports the reach of each kind and the
+       share.
+     - ``make lp-spares`` (run record release_1_3)
+   * - L7
+     - Several tables (flops by clock, the area split, the sample hold
+       paths, the neighbour pairs, the trial syntheses) came from scratch
+       scripts, not from the project's.
+     - moderate
+     - ``scripts/hold_causes.tcl`` (``make hold-causes``) writes the
+       neighbour pairs and the sample paths; ``scripts/power_breakdown.py``
+       the flops by clock; the trial synthesis is the lp synthesis, whose
+       log gives the gates.
+     - the make targets named, on release 1.1's databases
+   * - L8
+     - Insertion sampled every fourth row to the planned centre, the check
+       every row to the placed group: the trial top read 19.96 um against
+       20 um.
+     - minor
+     - The stage aims at 18 um in the partition and 19 um at the top.
+     - ``make lp-spares``
+   * - L9
+     - The flops-by-clock table gave internal power under a plain power
+       heading.
+     - minor
+     - Column labelled.
+     - the plan
+   * - L10
+     - 31.0 mW is 5.3% off the 21.1 mW, not 5%; 8 x 31.0 + 5.8 is 253.8.
+     - minor
+     - The plan and the lp configurations state 1.12 mW (5.3%) and the
+       top's own 6.0 mW under 254.0 mW.
+     - the plan
+   * - L11
+     - The buffers of synthesis in the area table held the 465-cell
+       scan-enable tree.
+     - minor
+     - Split into its own row.
+     - the plan
+   * - L12
+     - One of the three port samples (``dec_data[25]``) would fall under
+       the margin without its buffer, against the text.
+     - minor
+     - All three samples shown and the sentence corrected.
+     - the plan
+   * - L13
+     - The top's clock tree script builds no tree behind the inferred
+       gates, which the plan did not say.
+     - minor
+     - Stated: each gate drives at most 11 flops itself, and the sign-off
+       clock slew and arrival checks judge it.
+     - clocks check of the lp top's sign-off
+
 Results
 -------
 
