@@ -419,9 +419,12 @@ needs those procedures installed.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into
+``make handoff-levels`` writes the views of each level of release 1.0 into
 ``build/handoff/scdma_chan/`` and ``build/handoff/scdma_top/`` from the
-final database of that level. The top is built against the hand-off
+final database of that level. Each build with a folder of its own writes
+the same views into that folder (``build/eco1/handoff``,
+``build/g1200/handoff``, ``build/lp/handoff``), and ``make handoff`` builds
+those of release 1.3. The top is built against the hand-off
 abstract and Liberty of the partition, and both folders describe the same
 partition.
 
@@ -462,7 +465,7 @@ whether the working tree held uncommitted changes. None of these files is
 committed.
 
 To rebuild the views, check out the commit that the manifest names and run
-``make handoff``. Each stage is stamped by its content and reruns only when
+``make handoff`` (release 1.3) or the build's own target. Each stage is stamped by its content and reruns only when
 that changes. The target fails if a view is missing or belongs to the
 other level. ``make signoff`` rebuilds both levels from a clean
 checkout and runs the sign-off command on each.
@@ -679,6 +682,80 @@ sections "1200 MHz grade" and "Release 1.2.1"). Both grade sign-offs of
 the release run gave SIGNOFF PASS with the release bars. The partition has setup +15.0 ps at SS and
 hold +8.7 ps at FF, and the top +19.9 ps (``mac_ready`` into
 ``u_mac_arbiter.mac_data[32]``) and +9.1 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.0 GHz build for integration. It implements release
+1.1's RTL anew for power and area ("Power and area recovery"): synthesis
+turns register enables into clock gates, the scan chains follow the built
+clock tree, the top repairs hold only where the margin is missed, and both
+levels carry spare-cell groups for metal-only fixes. The registers, the
+behaviour at the ports and the constraints are those of release 1.1.
+
+``make lp`` builds both levels in ``build/lp`` and writes their views into
+``build/lp/handoff/scdma_chan/`` and ``build/lp/handoff/scdma_top/``, with
+the names, contents and manifest of section Hand-off views; ``make
+handoff`` builds the same. ``make handoff-levels`` writes the views of
+release 1.0's levels into ``build/handoff``, and the ECO and grade builds
+keep their own folders. ``make signoff-lp`` builds both levels and runs the
+sign-off command and the project checks on them.
+
+.. table:: What release 1.3 changes for integration
+
+   ===========================  ===================================================================
+   item                         release 1.3 against 1.1
+   ===========================  ===================================================================
+   partition outline, pins      unchanged: frozen check of both sign-offs, and the hand-off LEF's
+                                150 pin definitions are identical to release 1.1's
+   SRAM places, partition       unchanged (frozen check); the top's partitions in their places
+   places
+   partition obstructions       follow the new cells' wires; the M6 corridor stays open
+   partition Liberty            new arcs and clock insertion delay, from the new tree
+   scan chains                  same ports and lengths; new order, stitched again after the
+                                clock tree (``scan_chains.txt`` of each level)
+   clock gates                  271 inferred in the partition and 93 at the top, each with its
+                                test enable on ``scan_en``, so every gate passes the clock in
+                                shift as the RTL's own gates do
+   spare cells                  groups in both levels' base layers (section Spare cells)
+   port budgets                 unchanged, checked in all eight contexts (``make lp-checks``)
+   ===========================  ===================================================================
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare-cell groups in their base layers, placed and
+legalized with the rest of the cells and then kept from repair. A group
+is a row of cells side by side with a tie-low cell of its own. Every input
+of the group's cells, the flop's clock pin included, is on the group's tie
+net ``spare_NN_tie``, and every output is open. Instances are named
+``spare_NN_I``. The mixes are given in "Power and area recovery", section
+Spare cells; the spare flop is a scan flop (``SDFHx1``) that stands outside
+the chains. ``make lp-spares`` writes the table of every group (its centre,
+size and cells) from each level's final DEF into ``build/lp/checks/``, with
+the reach of each kind of cell.
+
+A metal-only ECO uses them as follows. Every cell keeps its place and the
+base layers stay as they are; only wires and vias change.
+
+1. Pick the groups nearest to the logic to change from the spare table, and
+   the cells of the fix from them.
+2. In a copy of the routed database, disconnect the chosen inputs from the
+   tie net and connect them, and the chosen outputs, to the fix's nets.
+   A spare flop needs its clock pin on the nearest leaf net of the clock
+   tree, and, to stay testable, ``SE`` on ``scan_en`` and ``SI`` and
+   ``QN`` spliced into a chain next to its leaf's flops, whose order
+   file then changes.
+3. Remove the wires of every touched net, route them again incrementally
+   (``global_route -start_incremental``, the edits, ``-end_incremental``,
+   ``detailed_route``), and keep every instance ``FIXED``, so that no cell
+   moves.
+4. Sign off the result with a ``[frozen]`` table that keeps placement, with
+   no cell added or removed, and the goal ``cells_moved`` at 0.
+
+Unused inputs of a partly used group stay on the tie net. A fix that needs
+more cells of one kind than a group holds takes them from the next group,
+at the cost of longer wires.
 
 Estimates
 ---------

@@ -44,6 +44,21 @@ scdma_chan_eco1,setup_slack_ns,0.046132
 scdma_chan_eco1,synth_cells,24841
 scdma_chan_eco1,timed_endpoints,27618
 scdma_chan_eco1,wire_length_um,131225
+scdma_chan_lp,bench_despread_cycles,21888
+scdma_chan_lp,bench_frame_latency_cycles,22167
+scdma_chan_lp,bench_lanes,12
+scdma_chan_lp,cell_area_um2,4337.94
+scdma_chan_lp,core_area_um2,13237
+scdma_chan_lp,die_area_um2,14264.8
+scdma_chan_lp,excepted_endpoints,0
+scdma_chan_lp,exceptions,2
+scdma_chan_lp,hold_slack_ns,0.011308
+scdma_chan_lp,period_ns,1
+scdma_chan_lp,power_mw,29.8
+scdma_chan_lp,setup_slack_ns,0.029282
+scdma_chan_lp,synth_cells,21572
+scdma_chan_lp,timed_endpoints,28160
+scdma_chan_lp,wire_length_um,129067
 scdma_top,bench_despread_cycles,21888
 scdma_top,bench_frame_latency_cycles,22167
 scdma_top,bench_lanes,12
@@ -95,3 +110,20 @@ scdma_top_eco1,setup_slack_ns,0.10165
 scdma_top_eco1,synth_cells,9451
 scdma_top_eco1,timed_endpoints,13304
 scdma_top_eco1,wire_length_um,199990
+scdma_top_lp,bench_despread_cycles,21888
+scdma_top_lp,bench_frame_latency_cycles,22167
+scdma_top_lp,bench_lanes,12
+scdma_top_lp,cell_area_um2,2059.6
+scdma_top_lp,core_area_um2,18067.1
+scdma_top_lp,despread_lane_cycles,262656
+scdma_top_lp,die_area_um2,146627
+scdma_top_lp,excepted_endpoints,320
+scdma_top_lp,exceptions,14
+scdma_top_lp,hold_slack_ns,0.008855
+scdma_top_lp,max_delays_ns,1
+scdma_top_lp,period_ns,1
+scdma_top_lp,power_mw,244.312
+scdma_top_lp,setup_slack_ns,0.100235
+scdma_top_lp,synth_cells,9217
+scdma_top_lp,timed_endpoints,13490
+scdma_top_lp,wire_length_um,197690
