@@ -699,7 +699,11 @@ the names, contents and manifest of section Hand-off views; ``make
 handoff`` builds the same. ``make handoff-levels`` writes the views of
 release 1.0's levels into ``build/handoff``, and the ECO and grade builds
 keep their own folders. ``make signoff-lp`` builds both levels and runs the
-sign-off command and the project checks on them.
+sign-off command and the project checks on them. The views handed over
+for 1.3 are those of the release run of run record release_1_3, built on
+a fresh clone of commit ``6af60fa``, whose manifests name that commit with
+a clean tree; its sign-off verdict is SIGNOFF PASS at both levels with the
+release bars.
 
 .. table:: What release 1.3 changes for integration
 

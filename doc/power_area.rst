@@ -18,13 +18,13 @@ fix can be made in metal alone.
 
 .. table:: Targets against release 1.1's sign-off (same workload and corner)
 
-   ==============================  =========================  ==========================
-   figure                          partition                  top
-   ==============================  =========================  ==========================
-   hold buffers                    at most 1,295 (1.1: 2,590)  at most 575 (1.1: 575)
-   power on the workload           at most 31.0 mW (32.12)     at most 254.0 mW (262.72)
-   cell area, spare cells in       at most 4,601 um2 (4,695.5) at most 2,108.1 um2
-   ==============================  =========================  ==========================
+   ==============================  ============================  ============================
+   figure                          partition                     top
+   ==============================  ============================  ============================
+   hold buffers                    at most 1,295 (1.1: 2,590)    at most 575 (1.1: 575)
+   power on the workload           at most 31.0 mW (32.12)       at most 254.0 mW (262.72)
+   cell area, spare cells in       at most 4,601 um2 (4,695.5)   at most 2,108.1 um2
+   ==============================  ============================  ============================
 
 The partition's power target takes 1.12 mW, 5.3%, off the 21.1 mW that is
 not the fixed 11 mW which the sign-off adds for the four SRAMs (3 mW for
@@ -280,14 +280,14 @@ I, the tie cell first) and the tie net ``spare_NN_tie``.
 
 .. table:: Spare-cell mixes
 
-   =========  =============================================================================  ======
-   level      cells of one group                                                             cells
-   =========  =============================================================================  ======
-   partition  TIELOx1, INVx2, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1,      12
-              XOR2x1, AO22x1, SDFHx1
-   top        in turn: TIELOx1, INVx2, BUFx4, NAND2x1, NOR2x1, SDFHx1; and TIELOx1,          6, 7
-              INVx4, BUFx2, AOI21x1, OAI21x1, XOR2x1, AO22x1
-   =========  =============================================================================  ======
+   =========  ======================================================================  =====
+   level      cells of one group                                                      cells
+   =========  ======================================================================  =====
+   partition  TIELOx1, INVx2, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1,          12
+              OAI21x1, XOR2x1, AO22x1, SDFHx1
+   top        in turn: TIELOx1, INVx2, BUFx4, NAND2x1, NOR2x1, SDFHx1; and            6, 7
+              TIELOx1, INVx4, BUFx2, AOI21x1, OAI21x1, XOR2x1, AO22x1
+   =========  ======================================================================  =====
 
 The kit's cell library has no two-input multiplexer, so ``AO22x1`` with an
 inverter on the select serves as one. The top's band, channels and margins

@@ -322,3 +322,50 @@ flow's own reports otherwise. Records of the runs are beside this table.
      -
      -
      - release_1_2_1
+   * - lp partition fix by fix (release 1.3): clock gates, then chains
+       along the tree, then spare cells
+     - partition
+     - global routing
+     - +25.4 / +27.8 / +17.6
+     - 0
+     - +10.6 / +11.7 / +11.2
+     - 0
+     -
+     - cells 4,464.0 / 4,303.9 / 4,337.9 um2; hold buffers 2,675 / 696 /
+       669
+     - release_1_3
+   * - lp top trials (release 1.3): default hold repair, then misses
+       alone
+     - top
+     - final
+     -
+     - 0
+     - +10.5 (flow, misses alone)
+     - 0
+     -
+     - hold buffers 795, then 100
+     - release_1_3
+   * - whole run of ``make signoff-lp --record`` (release 1.3)
+     - partition, top
+     - sign-off, PASS at both levels; lp checks pass
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.31 mW; hold buffers 669 /
+       98
+     - release_1_3
+   * - release run (1.3): ``make signoff-lp`` with release bars on a fresh
+       clone of ``6af60fa``
+     - partition, top
+     - sign-off with release bars, PASS at both levels; lp checks pass;
+       DEFs equal to the whole run's
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.31 mW; hold buffers 669 /
+       98
+     - release_1_3
