@@ -580,8 +580,9 @@ netlists and timed them read-only. The plan and the flow were then fixed.
        asked, and the estimate counted the 1,008 already gated bits as
        new and left out the gates' own power and the clock tree.
      - moderate
-     - Item 1 splits the 2,484 gated bits (1,476 free, 1,008 behind RTL
-       gates, 91 left ungated), counts the gates and the leaf buffers, and
+     - Item 1 splits the flops by the project's tables (1,464 free
+       enable flops gated, 103 left with their multiplexer, 1,008 behind
+       RTL gates gated again), counts the gates and the leaf buffers, and
        says that the measured power decides.
      - sign-off power of the lp partition (run record release_1_3)
    * - L4

@@ -118,10 +118,11 @@ Where the area goes
    ======================================  ======  ========
 
 The enable multiplexers of the free-running flops sit in "other logic".
-A trial synthesis of release 1.1's sources with inferred clock gates
-(``ICGx2_ASAP7_75t_R``, the cell of the RTL's own gates) put 271 gates on
-2,484 register bits and went from 24,845 cells and 6,146.3 um2 to 21,576
-cells and 5,913.7 um2 (SRAMs included), 232.6 um2 less.
+Synthesis of release 1.1's sources with inferred clock gates
+(``ICGx2_ASAP7_75t_R``, the cell of the RTL's own gates), as the lp build
+runs it, puts 271 gates on 2,484 register bits and goes from 24,845 cells
+and 6,146.3 um2 to 21,576 cells and 5,913.7 um2 (SRAMs included), 232.6 um2
+less (the synthesis logs of release 1.1 and of the lp build).
 
 At the top, 3,535 repair buffers (most of them slew buffers of the band's
 long nets) take 320.9 um2 of its 2,108.1 um2 and its 575 hold buffers
@@ -215,15 +216,15 @@ Causes and fixes
    4     no spare cells                                     spare-cell groups (section Spare cells)                      costs about 45 um2 in each level, leakage only
    ====  =================================================  ===========================================================  ==============================================
 
-Item 1 in the trial synthesis puts 271 gates on 2,484 bits. Of those bits,
-1,476 are enable flops that ran free in release 1.1 and 1,008 are enable
-flops behind an RTL gate, which get a second gate behind it (108 of the
-271 gates are nested so). 91 enable flops keep their multiplexer. The
-1,476 flops at the 0.57 uW of release 1.1's gated enable flops save about
-0.9 mW, the leaf buffers that fed them (0.78 mW in 75 buffers) lose part
+Item 1 puts 271 gates on 2,484 bits. Of the 1,567 enable flops that ran
+free in release 1.1, 1,464 get a gate and 103 keep their multiplexer, and
+the 1,008 enable flops behind an RTL gate get a second gate behind it
+(flops by kind and clock of ``make lp-power-tables`` on release 1.1 and on
+the lp build). The 1,464 flops at the 0.59 uW of release 1.1's gated
+enable flops save about 0.9 mW, the leaf buffers that fed them lose part
 of their load and activity, and the new gates take about 0.13 mW at the
 0.49 uW of release 1.1's gates. The estimate is therefore about 1 mW, close
-to the 1.12 mW asked, and the power of the first placed and routed trial
+to the 1.12 mW asked, and the power of the first placed and routed build
 decides. The hold buffers of item 2 draw only 0.08 mW in all, so item 2
 gains area, not power.
 
@@ -242,8 +243,7 @@ not leave met. The partition keeps the padding.
 
 The SRAM-pin, port and port-register hold buffers rest on the SRAMs' hold
 time and on the specification's margins, which stay as they are. Fixes 1
-and 2 apply to the top as well, where 93 gates cover 994 bits in a trial
-synthesis. The top's clock tree script builds its trees on the nets that it
+and 2 apply to the top as well, where synthesis puts 93 gates on 994 bits. The top's clock tree script builds its trees on the nets that it
 names, so no tree is built behind the new gates. No inferred gate drives
 more than 11 flops there, so each gate drives its flops itself; the sign-off
 checks of clock slew and arrival judge that.

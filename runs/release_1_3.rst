@@ -42,18 +42,19 @@ other, on the lp flow with the later fixes left out (the settings of
 without the spare cells, in build folders of their own at 8 threads).
 Power is only known from sign-off, which needs the whole run.
 
-.. table:: Partition at global routing, fix by fix (flow reports; area of standard cells from the DEF)
+.. table:: Partition at global routing, fix by fix (the stage's reports; hold buffers by ``scripts/hold_buffers.py`` on the stage's netlist)
 
-   =================================  =========  =========  ==============  ============  ==========  ============
-   build                              cells um2  hold bufs  SI hold bufs    wire (um)     setup (ps)  hold (ps)
-   =================================  =========  =========  ==============  ============  ==========  ============
-   release 1.1                        4,694.7    2,590      1,982           184,493       +29.9       +11.0
-   1: inferred clock gates            4,464.0    2,675      2,117           172,800       +25.4       +10.6
-   2: and chains along the tree       4,303.9    696        15              178,781       +27.8       +11.7
-   4: and spare cells (lp)            4,337.9    669        21              178,692       +17.6       +11.2
-   =================================  =========  =========  ==============  ============  ==========  ============
+   =================================  ===========  =========  ==============  ============  ==========  ============
+   build                              design area  hold bufs  SI hold bufs    wire (um)     setup (ps)  hold (ps)
+   =================================  ===========  =========  ==============  ============  ==========  ============
+   release 1.1                        7,139        2,590      1,982           184,493       +29.9       +11.0
+   1: inferred clock gates            6,909        2,675      2,117           172,800       +25.4       +10.6
+   2: and chains along the tree       6,748        696        15              178,781       +27.8       +11.7
+   4: and spare cells (lp)            6,782        669        21              178,692       +17.6       +11.2
+   =================================  ===========  =========  ==============  ============  ==========  ============
 
-The clock gates took 3,200 cells and 231 um2 out: 271 gates replaced the
+The design area is the stage's own report (um2, SRAMs and taps in), the
+wire the global router's total. The clock gates took 230 um2 out: 271 gates replaced the
 enable multiplexers of 2,484 register bits, and the repair that followed
 had less to buffer. They added SI hold buffers, since the gated registers
 hang on more branches. Stitching the chains again along the built tree
@@ -127,8 +128,9 @@ gates on their path).
 
 At the top the new gates cost more than they saved in power: 93 gates
 draw 0.42 mW, the flops save 0.14 mW and the clock tree 0.16 mW, so the
-top's own logic takes 5.91 mW against 5.80 mW. They save about 46 um2 of logic
-net of their own 28.7 um2, which pays for the top's spare cells. The top's power goal holds
+top's own logic takes 5.91 mW against 5.80 mW. In area they pay: the
+top's other logic falls from 454.7 to 397.9 um2 with the spare gates in
+it, and the gates take 28.7 um2 (``make lp-power-tables``, cell classes). The top's power goal holds
 through the partitions.
 
 .. table:: Hold buffers by the endpoint they serve (``make lp-hold-buffers``)
