@@ -83,6 +83,11 @@ if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
   set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 }
 
+# nets kept by name, for a reference netlist in which an ECO finds the functions it reads
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
