@@ -211,6 +211,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade1200/grade.mk
 include flow/lp/lp.mk
+include flow/eco2/eco2.mk
 -include scripts/checks.mk
 -include scripts/eco1_scan_test.mk
 -include scripts/pictures.mk

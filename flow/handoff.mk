@@ -30,7 +30,7 @@ CHAN_SPEF := $(HANDOFF_CHAN)/$(CHAN_TOP)_ss.spef
 handoff-levels: $(HANDOFF_CHAN)/MANIFEST $(HANDOFF_TOP)/MANIFEST
 
 # in a build of its own folder, handoff names that build's views
-ifneq ($(ECO1_LEVELS)$(G1200_LEVELS)$(LP_LEVELS),)
+ifneq ($(ECO1_LEVELS)$(G1200_LEVELS)$(LP_LEVELS)$(ECO2_LEVELS),)
 .PHONY: handoff
 handoff: handoff-levels
 endif

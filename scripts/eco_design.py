@@ -22,6 +22,8 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design.get("inc") or []]
+    if design.get("model"):
+        design["model"] = moved(design["model"])
     bench = design.get("bench")
     if bench:
         bench["files"] = [moved(path) for path in bench["files"]]

@@ -24,12 +24,6 @@ ifndef LP_LEVELS
 
 .PHONY: lp signoff-lp lp-checks
 
-# the hand-off views for integration are this build's
-ifeq ($(ECO1_LEVELS)$(G1200_LEVELS),)
-.PHONY: handoff
-handoff: lp
-endif
-
 # both levels to GDS with their hand-off views; release 1.0's floorplans give the pins
 lp: eco1-src final-chan final-top
 	@$(lp_make) final-chan final-top handoff
