@@ -90,8 +90,9 @@ station lowers ``dec_ready`` while it still has room for two more words.
 the register that the last ``reg_read`` named, from the second cycle after
 the strobe at the partition's pins, and holds it until the next read. A
 read returns the register as it stands in the cycle after the strobe at the
-pins. A write takes effect in the second cycle after the strobe. Reads have
-no side effect.
+pins. A write takes effect in the second cycle after the strobe. A read of
+STATUS clears its bit 7 (see Channel registers), and no other read has a
+side effect.
 
 Address map
 -----------
@@ -120,7 +121,7 @@ Global registers
    =======  ==============  ====  =====  ===========  =================================
    address  name            bits  type   reset        function
    =======  ==============  ====  =====  ===========  =================================
-   0x0000   IDENTITY        31:0  RO     0x5CD70100   block identity and version
+   0x0000   IDENTITY        31:0  RO     0x5CD70104   block identity and version
    0x0004   CAPABILITY      7:0   RO     LANES        lanes in each partition
    0x0004   CAPABILITY      11:8  RO     8            channels
    0x0008   CHANNEL_ENABLE  7:0   RW     0            chips reach channel n
@@ -160,6 +161,7 @@ divided by four.
    0x04    STATUS          1      4:2    RO     completed frames waiting
    0x04    STATUS          1      5      RO     decoder or output busy
    0x04    STATUS          1      6      RO     no frame yet since reset
+   0x04    STATUS          1      7      RO     a drop since the last STATUS read
    0x08    DROPS_RING      2      15:0   RO     ring drops, saturating
    0x08    DROPS_RING      2      31:16  RO     queue drops, saturating
    0x0C    DROPS_FRAME     3      15:0   RO     short-frame drops, saturating
@@ -204,12 +206,47 @@ and none from cycle ``m`` on.
    ==========================================================  ================  ================
 
 A pause in the chips, also at an interval's end, leaves the bit as it is.
-IDENTITY is the same in both releases, so firmware can't tell from the
-registers which meaning of bit 0 a block has. The release is named in the
-hand-off views' manifest.
 
 Release 1.0 shows bit 0 as 1 from every ``frame_start`` with settings in
-range until the frame's last chip or its drop.
+range until the frame's last chip or its drop. IDENTITY reads 0x5CD70100 in
+releases 1.0 to 1.3, and firmware can't tell from the registers which
+meaning of bit 0 a block of these releases has. Their release is named in
+the hand-off views' manifest. Release 1.4 reads 0x5CD70104, whose low half
+is the version (major 1, minor 4).
+
+STATUS bit 7 is set by every drop of any of the four kinds (ring, queue,
+short-frame and settings), also one whose counter is already saturated. A
+``reg_read`` of STATUS (``reg_addr`` = 1) clears it, and a read of any other
+index leaves it as it is. Releases 1.0 to 1.3 show bit 7 as 0.
+
+Every drop is caused by a chip or a ``frame_start`` at the partition's pins.
+A ring or settings drop is caused by a chip, a queue drop by the frame's
+last chip and a short-frame drop by a ``frame_start``. A ``reg_read`` of
+STATUS in cycle ``m`` shows bit 7 as 1 exactly when a drop was caused in
+cycle ``m - 1`` or earlier and in the cycle of the previous STATUS read
+strobe or later. A drop caused in cycle ``n`` is therefore shown by the
+first STATUS read strobe in cycle ``n + 1`` or later and by no other read,
+unless a core reset comes between. In the table, the drop in cycle ``n`` is
+the only one, bit 7 is clear before it, and one STATUS read strobe falls in
+cycles ``n - 2`` to ``n + 2``. The next STATUS read after that one shows the
+opposite value.
+
+.. table:: STATUS bit 7 read near a drop at the partition's pins in cycle n
+
+   ==========================================  =========  =========  =====  =========  =========  =========
+   drop caused in cycle ``n``                  ``n - 2``  ``n - 1``  ``n``  ``n + 1``  ``n + 2``  next read
+   ==========================================  =========  =========  =====  =========  =========  =========
+   chip that finds its slot held (ring)        0          0          0      1          1          opposite
+   chip dropped for the frame's settings       0          0          0      1          1          opposite
+   last chip of a frame that the queue drops   0          0          0      1          1          opposite
+   ``frame_start`` that drops a short frame    0          0          0      1          1          opposite
+   ==========================================  =========  =========  =====  =========  =========  =========
+
+A core reset (``rst_n``) clears bit 7. A drop caused in a cycle in which
+``rst_n`` is low at the partition's pins is not shown, and a STATUS read
+strobe in such a cycle returns zero. The first STATUS read after the reset
+shows the drops caused after it. A reset of the fabric alone (``hresetn``)
+leaves bit 7 as it is.
 
 Contention
 ----------
@@ -244,9 +281,15 @@ Contention
    ``reg_read`` of STATUS with a chip or            bits 0 and 6 read as before the chip or
    ``frame_start`` at the partition's pins in the   ``frame_start`` (see Channel registers)
    same cycle
+   drop caused at the partition's pins in the       bit 7 reads as before the drop and the next
+   cycle of a ``reg_read`` of STATUS                STATUS read shows it, so the drop is never
+                                                    lost and never shown twice
    STATUS read over AHB near a chip or              the order is free when the read's data phase
    ``frame_strobe`` at the top's pins               ends less than 40 ``clk`` cycles before or
-                                                    after the chip or strobe at the pin
+                                                    after the chip or strobe at the pin, and a
+                                                    drop that they cause is shown in bit 7 by
+                                                    this read or by the next STATUS read, never
+                                                    by both
    FRAME_CONFIG write over AHB near                 the order is free when the write's data phase
    ``frame_strobe`` at the top's pins               ends less than 40 ``clk`` cycles before the
                                                     strobe at the pin; otherwise the strobe takes
