@@ -25,7 +25,8 @@ step() {
 }
 
 # lane 1, function: the model, then each level's bench, coverage and mutants, and the RTL
-# simulations of the four-state check and the chip-feed latency
+# simulations of the four-state check and the chip-feed latency; then release 1.4's patches on a
+# copy of the sources, the model's tests there and the sign-off bench on the patched RTL
 lane_function() {
   step model-tests python3 -m pytest -q tests/model
   step chan-function signoff run signoff/scdma_chan.toml -j "$jobs" --out build/ci/chan-function \
@@ -34,6 +35,10 @@ lane_function() {
     --only lock,design,bench,coverage,mutants
   step xcheck make xcheck
   step feed-latency make feed-latency
+  step eco2-patch make eco2-src
+  step eco2-model python3 -m pytest -q build/eco2/src/tests/model
+  step eco2-function signoff run signoff/scdma_chan_eco2.toml -j "$jobs" --out build/ci/eco2-function \
+    --only lock,design,bench
 }
 
 # lane 2, releases and layout: release 1.1's patch applied to a copy of the released sources;
@@ -68,7 +73,7 @@ wait "$layout_pid"
 cat build/ci/lane_function.out build/ci/lane_layout.out
 
 # a lane that ended without a verdict for each of its steps fails the run
-expected=14
+expected=17
 passed=$(cat build/ci/lane_*.result | grep -c '^pass ')
 failed=$(cat build/ci/lane_*.result | grep -c '^fail ')
 failures=$(grep -h '^fail ' build/ci/lane_*.result | cut -d' ' -f2 | tr '\n' ' ')

@@ -204,3 +204,16 @@ signoff-eco2:
 	exit $$status
 
 endif
+
+# the partition's changed region: the spares that the ECO took and its new nets, highlighted
+ifndef ECO2_LEVELS
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_CHAN)/reports/eco2_region.png
+
+$(ECO2_CHAN)/reports/eco2_region.png: $(ECO2_CHAN)/6_final.odb scripts/eco_picture.tcl
+	FLOW_LEFS="$(LEFS)" FLOW_DEF=$(ECO2_CHAN)/6_final.def FLOW_PICTURE=$@ PICTURE_MARGIN_UM=6 \
+	  PICTURE_CELLS="$$(grep -oE 'spare_[0-9]+_[0-9]+' $(ECO2_CHAN)/reports/eco2.rpt | sort -u | tr '\n' ' ')" \
+	  PICTURE_NETS="eco2_.*" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO2_CHAN)/logs/picture_region.log 2>&1 || \
+	  { tail -5 $(ECO2_CHAN)/logs/picture_region.log; exit 1; }
+endif

@@ -120,19 +120,20 @@ proc spare_mean {points} {
 }
 
 # Maps the gates onto free spares, in order. A gate is
-# {name kind {pin signal ...}}, where a signal is a role (nets that carry a named function), a
-# net of the design (net:NAME), an existing pin's net (pin:INST/PIN) or a new net of the ECO
-# (new:NAME). Each gate takes the free spare of its kind nearest to the mean of what it joins,
-# and each role the net among its candidates nearest to that spare.
+# {name kind {pin signal ...} {anchor ...}}, where a signal is a role (nets that carry a named
+# function), a net of the design (net:NAME), an existing pin's net (pin:INST/PIN) or a new net of
+# the ECO (new:NAME). Each gate takes the free spare of its kind nearest to the mean of what it
+# joins and of its anchors (signals it will drive later, such as a pin moved to its output), and
+# each role the net among its candidates nearest to that spare.
 proc spare_map {gates roles top_level} {
   set block [ord::get_db_block]
   set new_points {}
   set used {}
   set nets {}
   foreach gate $gates {
-    lassign $gate name kind pins
+    lassign $gate name kind pins anchors
     set points {}
-    foreach {pin signal} $pins {
+    foreach {pin signal} [concat $pins {*}[lmap anchor $anchors { list anchor $anchor }]] {
       lassign [split $signal :] type value
       switch $type {
         role { lappend points [spare_net_point [$block findNet [lindex [dict get $roles $value] 0]]] }

@@ -36,10 +36,13 @@ set read_data_reg [lindex [lmap inst [$block getInsts] {
 if {$read_data_reg eq ""} { error "eco2: no register u_bridge_core.bridge_rdata\[2\]" }
 set read_data_name [$read_data_reg getName]
 
-# bridge_rdata[2] next = its present next value | (read done & global & index 0)
+# bridge_rdata[2] next = its present next value | (read done & global & index 0), on the cells
+# of the group beside the register
 set gates [list \
-  [list read_data_n INV [list A pin:$read_data_name/D Y new:read_data_n]] \
-  [list read_data OAI21 {A1 role:read_done_n A2 role:identity_n B new:read_data_n Y new:read_data}] \
+  [list read_identity NOR2 [list A role:read_done_n B role:identity_n Y new:read_identity] \
+    [list pin:$read_data_name/D]] \
+  [list read_data_n NOR2 [list A pin:$read_data_name/D B new:read_identity Y new:read_data_n]] \
+  [list read_data INV {A new:read_data_n Y new:read_data} [list pin:$read_data_name/D]] \
 ]
 set mapping [spare_map $gates $eco_roles $eco_top_level]
 spare_reconnect [$read_data_reg findITerm D] [$block findNet eco2_read_data]
@@ -67,10 +70,10 @@ dict for {name net} $touched {
 }
 eco_note "[dict size $touched] nets routed again on $eco_layers: [join [lsort [dict keys $touched]] {, }]"
 global_route -end_incremental -allow_congestion
-# the router needs the full stack to reach the pins on M5 and above; the guides keep the new
-# wires low
+# The router needs the full stack to reach the pins on M5 and above. The changed nets go first
+# and, routed without timing, keep to their guides' layers, which stop at M4.
 detailed_route -output_drc [file normalize $::env(FLOW_REPORTS)]/eco2.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer
+  -bottom_routing_layer M2 -top_routing_layer $top_layer -first_nets [dict keys $touched] -no_timing
 
 # timing and limits of both modes at both corners, with the partition of this release
 eco_extract eco2_routed
