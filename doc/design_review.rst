@@ -8,7 +8,8 @@ description that replaced it (S1 to S16). A third set of cases (P1 to P5)
 came from a further reading of the architecture. The change of release 1.1
 was reviewed in the same way (E1 to E10), and so was the plan of the
 1200 MHz grade (G1 to G9). Two findings on the records of release 1.2
-(V1 and V2) were fixed in release 1.2.1. Each row gives the failing
+(V1 and V2) were fixed in release 1.2.1. The plans of release 1.3 (L1 to
+L13) and release 1.4 (M1 to M5) were reviewed in the same way. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -662,6 +663,76 @@ netlists and timed them read-only. The plan and the flow were then fixed.
      - Stated: each gate drives at most 11 flops itself, and the sign-off
        clock slew and arrival checks judge it.
      - clocks check of the lp top's sign-off
+
+Release 1.4 plan
+----------------
+
+The plan of release 1.4 (its own document, "Metal-only ECO") was given to
+a reviewer who had no part in it, with the requirements, the plan, the
+register description it implements and release 1.3's layouts, netlists and
+record. The reviewer replayed the plan's tables as a Verilog edit of
+release 1.3's routed partition netlist, ran the equivalence checker and
+the simulator on it and timed release 1.3's netlist read-only. No routing
+was part of the review. The plan and the flow were then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The project's equivalence job on the ECO netlist ends with no
+       answer (exit 2, "319 registers have no partner") while the spare
+       register keeps its spare name, with either synthesis's hints; with
+       the register named as the patched synthesis names it and that
+       synthesis's hints it proves equal in 21 s.
+     - serious
+     - ``make eco2-equiv-chan`` gives the checker a copy of the netlist in
+       which the spare register takes the synthesized register's name
+       (``scripts/eco_rename.py``) and the patched synthesis's hints. The
+       layout keeps the spare's name. The sign-off's ``equiv`` and
+       ``rtl`` checks pair registers by function and need no rename.
+     - ``make eco2-equiv-chan``; sign-off ``equiv`` and ``rtl``
+   * - M2
+     - The AO22 of ``chip_drop_cause`` has four inputs and the table gave
+       three signals: with B2 left on the tie, settings drops never set
+       bit 7 (STATUS 0x00 after a settings drop in the reviewer's
+       simulation).
+     - moderate
+     - The table gives B1 and B2 both ``settings_bad``, as the flow joins
+       them, and the ECO stage stops if any input of a taken spare is left
+       on a tie net.
+     - ECO stage; ``drops`` and ``registers`` settings-drop checks;
+       equivalence
+   * - M3
+     - The top's chains 0 to 15 pass the partitions' chains through, so
+       eight of the eighteen change length and polarity; release 1.3's
+       top chain description fails 8 of 18 chains with the ECO partition.
+     - moderate
+     - The top's scan-shift check reads the partition's chain table from
+       the ECO, which lists the new register; the hand-off description in
+       the integration notes gives the new lengths.
+     - ``make scan-sim-top`` in ``make eco2-checks``
+   * - M4
+     - Release 1.3's spare table requires every spare to be free, so it
+       fails on a correct ECO.
+     - minor
+     - ``scripts/spare_table.py --base`` reports the spares taken and
+       those left by group, and fails only on a cell added, moved or
+       resized or an input left open.
+     - ``make eco2-spares``
+   * - M5
+     - The spare of a gate is chosen by what it reads only, so
+       ``read_data`` can land far from the register it feeds (48 um in the
+       reviewer's replay).
+     - minor
+     - A gate that drives an existing pin is also drawn to that pin (its
+       anchor), at both levels.
+     - ECO report (distance of each spare to the farthest pin it joins)
 
 Results
 -------

@@ -62,6 +62,16 @@ def instances(text):
             if master not in ("module", "input", "output", "inout", "wire", "assign", "reg")]
 
 
+# spare flops stand outside the chains until an ECO joins them, and then the chain table names them
+def chained_spares(path):
+    names = set()
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[2].startswith("spare_"):
+            names.add(fields[2])
+    return names
+
+
 def read_chains(path):
     chains = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -277,8 +287,9 @@ def main():
     netlists = [args.netlist]
 
     lengths = read_chains(args.chains)
-    # spare flops stand outside the chains until an ECO joins them
-    scan_cells = sum(1 for master, name in top_cells if master.startswith("SDF") and not name.startswith("spare_"))
+    spares = chained_spares(args.chains)
+    scan_cells = sum(1 for master, name in top_cells
+                     if master.startswith("SDF") and (not name.startswith("spare_") or name in spares))
     if scan_cells != sum(lengths.values()):
         fail(f"{args.netlist} has {scan_cells} scan flops and {args.chains} lists {sum(lengths.values())}"
              " (chain order and netlist from different runs?)")
@@ -294,7 +305,9 @@ def main():
         block_text = module_text(args.block_netlist, args.block)
         block_cells = instances(block_text)
         block_lengths = read_chains(args.block_chains)
-        block_scan = sum(1 for master, name in block_cells if master.startswith("SDF") and not name.startswith("spare_"))
+        block_spares = chained_spares(args.block_chains)
+        block_scan = sum(1 for master, name in block_cells
+                         if master.startswith("SDF") and (not name.startswith("spare_") or name in block_spares))
         if block_scan != sum(block_lengths.values()):
             fail(f"{args.block_netlist} has {block_scan} scan flops and {args.block_chains} lists "
                  f"{sum(block_lengths.values())}")

@@ -22,6 +22,7 @@ def read_lef(files):
     sizes = {}
     directions = defaultdict(dict)
     sites = {}
+    pin_boxes = defaultdict(dict)
     for path in files:
         if not path.is_file():
             fail(f"{path} not found")
@@ -44,6 +45,17 @@ def read_lef(files):
                 pin = words[1]
             elif pin and words[0] == "DIRECTION":
                 directions[macro][pin] = words[1]
+            elif pin and words[0] == "RECT":
+                # a pin with a shape that cannot be read gets no centre at all
+                numbers = words[3:-1] if len(words) > 1 and words[1] == "MASK" else words[1:-1]
+                try:
+                    left, bottom, right, top = map(float, numbers)
+                except ValueError:
+                    pin_boxes[macro][pin] = None
+                    continue
+                box = pin_boxes[macro].get(pin, (left, bottom, right, top))
+                if box:
+                    pin_boxes[macro][pin] = (min(box[0], left), min(box[1], bottom), max(box[2], right), max(box[3], top))
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -51,7 +63,9 @@ def read_lef(files):
                     macro = None
                 elif words[1] == site:
                     site = None
-    return sizes, directions, sites
+    centres = {macro: {pin: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for pin, box in boxes.items() if box}
+               for macro, boxes in pin_boxes.items()}
+    return sizes, directions, sites, centres
 
 
 def section(text, name, path):
@@ -114,7 +128,15 @@ def read_def(path):
             nets[words[0]] = pins
     else:
         nets = None
-    return rows, components, nets
+
+    # block pins by their placement point, for the distances of the ECO mode
+    ports = {}
+    if re.search(r"^\s*PINS\s+\d+\s*;", text, re.M):
+        for words in statements(section(text, "PINS", path)):
+            place = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")), None)
+            if place is not None and re.fullmatch(r"-?\d+", words[place + 2]):
+                ports[words[0]] = (int(words[place + 2]) / scale, int(words[place + 3]) / scale)
+    return rows, components, nets, ports
 
 
 def cell_box(master, location, sizes):
@@ -181,18 +203,7 @@ def farthest(points, centres):
     return worst
 
 
-def main():
-    parser = argparse.ArgumentParser(description="spare-cell groups of a placed DEF and their coverage of the rows")
-    parser.add_argument("--def", dest="def_file", required=True, type=Path)
-    parser.add_argument("--lef", required=True, nargs="+", type=Path)
-    parser.add_argument("--max-distance", type=float, help="largest distance to a group centre, um")
-    parser.add_argument("--out", type=Path, help="reStructuredText file")
-    args = parser.parse_args()
-
-    sizes, directions, sites = read_lef(args.lef)
-    rows, components, nets = read_def(args.def_file)
-
-    # groups
+def spare_groups(components, nets, path, sizes, directions):
     groups = defaultdict(list)
     for name, (master, location) in components.items():
         match = SPARE.match(name)
@@ -201,9 +212,9 @@ def main():
         elif name.startswith("spare_"):
             fail(f"{name} is not named spare_<group>_<index> with a group of two or more digits")
     if not groups:
-        fail(f"{args.def_file} has no spare cell (spare_<group>_<index>)")
+        fail(f"{path} has no spare cell (spare_<group>_<index>)")
     if nets is None:
-        fail(f"{args.def_file} has no NETS section to check the spare connections")
+        fail(f"{path} has no NETS section to check the spare connections")
     errors = []
     for group, cells in groups.items():
         for name, master, location in cells:
@@ -216,16 +227,28 @@ def main():
             errors.append(f"group {group} has {len(ties)} tie cells, it needs one")
     if errors:
         fail("; ".join(errors))
+    return groups
 
-    # connections
+
+def nets_by_pin(nets):
     pin_nets = defaultdict(list)
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_nets[(instance, pin)].append(net)
+    return pin_nets
+
+
+def tie_of(cells, directions, pin_nets):
+    tie, tie_master = next((name, master) for name, master, _ in cells if TIE.match(master))
+    tie_outputs = [pin for pin, direction in directions[tie_master].items() if direction == "OUTPUT"]
+    return tie, {net for pin in tie_outputs for net in pin_nets[(tie, pin)]}
+
+
+def tie_errors(groups, nets, directions):
+    errors = []
+    pin_nets = nets_by_pin(nets)
     for group, cells in sorted(groups.items()):
-        tie, tie_master = next((name, master) for name, master, _ in cells if TIE.match(master))
-        tie_outputs = [pin for pin, direction in directions[tie_master].items() if direction == "OUTPUT"]
-        tie_nets = {net for pin in tie_outputs for net in pin_nets[(tie, pin)]}
+        tie, tie_nets = tie_of(cells, directions, pin_nets)
         if not tie_nets:
             errors.append(f"tie cell {tie} of group {group} drives no net")
         for name, master, _ in cells:
@@ -240,6 +263,157 @@ def main():
                         others = [f"{instance}/{other}" for instance, other in nets[net] if (instance, other) != (name, pin)]
                         if others:
                             errors.append(f"{name} pin {pin} drives {net} to {', '.join(others[:3])}")
+    return errors
+
+
+# pin centre of a placed cell, or the placement point of a block pin, um
+def pin_point(instance, pin, components, sizes, pin_centres, ports):
+    if instance == "PIN":
+        if pin not in ports:
+            fail(f"block pin {pin} has no placement")
+        return ports[pin]
+    if instance not in components:
+        fail(f"a net names {instance}, which is no component")
+    master, location = components[instance]
+    if location is None:
+        fail(f"{instance} is not placed")
+    centre = pin_centres.get(master, {}).get(pin)
+    if master not in sizes or centre is None:
+        fail(f"{master} pin {pin} has no readable shape in any LEF")
+    x, y, orientation = location
+    width, height = sizes[master]
+    px, py = centre
+    offsets = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+               "W": (height - py, px), "E": (py, width - px), "FE": (height - py, width - px), "FW": (py, px)}
+    if orientation not in offsets:
+        fail(f"{instance} has the orientation {orientation}")
+    dx, dy = offsets[orientation]
+    return x + dx, y + dy
+
+
+def by_kind(cells):
+    counts = Counter(kind(master) for _, master, _ in cells)
+    return ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"
+
+
+def listed(names, limit=3):
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return ", ".join(names[:limit]) + more
+
+
+# spares that the ECO's DEF connects, against the release DEF that placed them
+def eco_usage(args, sizes, directions, pin_centres, components, nets, ports):
+    _, base_components, base_nets, _ = read_def(args.base)
+    base_groups = spare_groups(base_components, base_nets, args.base, sizes, directions)
+    errors = tie_errors(base_groups, base_nets, directions)
+    if errors:
+        fail(f"{args.base}: " + "; ".join(errors))
+    groups = spare_groups(components, nets, args.def_file, sizes, directions)
+    if sorted(groups) != sorted(base_groups):
+        fail(f"groups differ: {args.base} has {len(base_groups)}, {args.def_file} has {len(groups)}")
+
+    # a metal-only change keeps every cell, its master and its place
+    added = sorted(set(components) - set(base_components))
+    removed = sorted(set(base_components) - set(components))
+    moved = sorted(name for name in set(components) & set(base_components) if components[name] != base_components[name])
+    problems = [f"cells {what}: {count} ({listed(names)})" for count, what, names in
+                ((len(added), "added", added), (len(removed), "removed", removed),
+                 (len(moved), "moved or given another master", moved)) if count]
+
+    pin_nets = nets_by_pin(nets)
+    base_pin_nets = nets_by_pin(base_nets)
+    used_rows = []
+    group_rows = []
+    totals = Counter()
+    worst = (-1.0, "")
+    for group, cells in sorted(groups.items(), key=lambda item: int(item[0])):
+        tie, tie_nets = tie_of(cells, directions, pin_nets)
+        if not tie_nets:
+            fail(f"tie cell {tie} of group {group} drives no net in {args.def_file}")
+        spares = {name for name, _, _ in cells}
+        other_loads = [f"{instance}/{pin}" for net in sorted(tie_nets) for instance, pin in nets[net]
+                       if instance not in spares]
+        left = []
+        for name, master, location in sorted(cells, key=lambda cell: int(SPARE.match(cell[0]).group(2))):
+            if name == tie:
+                continue
+            inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
+            outputs = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
+            off_tie = [pin for pin in inputs if not set(pin_nets[(name, pin)]) & tie_nets]
+            driving = [pin for pin in outputs for net in pin_nets[(name, pin)]
+                       if any(instance != name for instance, _ in nets[net])]
+            if not off_tie and not driving:
+                left.append((name, master, location))
+                continue
+            changed = [pin for pin in inputs + outputs if sorted(pin_nets[(name, pin)]) != sorted(base_pin_nets[(name, pin)])]
+            floating = [pin for pin in inputs if not pin_nets[(name, pin)]]
+            if floating:
+                problems.append(f"{name} input {', '.join(floating)} on no net")
+
+            # farthest pin of another cell on the nets that the spare joins
+            joined = sorted({net for pin in inputs + outputs for net in pin_nets[(name, pin)]} - tie_nets)
+            far = (-1.0, "")
+            for net in joined:
+                own = next(pin for instance, pin in nets[net] if instance == name)
+                x, y = pin_point(name, own, components, sizes, pin_centres, ports)
+                for instance, pin in nets[net]:
+                    if instance == name:
+                        continue
+                    other_x, other_y = pin_point(instance, pin, components, sizes, pin_centres, ports)
+                    distance = abs(other_x - x) + abs(other_y - y)
+                    if distance > far[0]:
+                        far = (distance, f"port {pin}" if instance == "PIN" else f"{instance}/{pin}")
+            if far[0] > worst[0]:
+                worst = (far[0], f"{name} to {far[1]}")
+            used_rows.append([group, name, short(master), ", ".join(off_tie) or "none", ", ".join(driving) or "none",
+                              ", ".join(changed) or "none", ", ".join(joined) or "none",
+                              far[1] or "none", f"{far[0]:.2f}" if far[1] else "-"])
+        used = len(cells) - 1 - len(left)
+        totals.update(used=used, left=len(left))
+        group_rows.append([group, len(cells) - 1, used, len(left), by_kind(left),
+                           listed(other_loads) if other_loads else "none"])
+
+    if not used_rows:
+        used_rows.append(["-", "none"] + ["-"] * 7)
+    header = ["group", "spare", "cell", "inputs off the tie net", "outputs driving", "pins changed from the base",
+              "nets joined", "farthest pin", "Manhattan distance (um)"]
+    caption = f"{args.def_file.name} against {args.base.name}"
+    text = table(f"Spare cells used, {caption}", header, used_rows) + "\n"
+    text += table(f"Spare cells left by group, tie cells not counted, {caption}",
+                  ["group", "spares", "used", "left", "left by kind", "other loads on the tie net"], group_rows) + "\n"
+    summary = [["groups", len(groups)], ["spares other than tie cells", totals["used"] + totals["left"]],
+               ["used", totals["used"]], ["left", totals["left"]],
+               ["cells added, removed, moved or given another master", len(added) + len(removed) + len(moved)],
+               ["largest Manhattan distance to a pin on a joined net (um)", f"{worst[0]:.2f}" if worst[1] else "-"],
+               ["between", worst[1] or "-"]]
+    text += table(f"Spare-cell use, {caption}", ["item", "value"], summary)
+    print(text, end="")
+    if args.out:
+        args.out.write_text(text)
+    if problems:
+        fail("; ".join(problems))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare-cell groups of a placed DEF and their coverage of the rows")
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--lef", required=True, nargs="+", type=Path)
+    parser.add_argument("--max-distance", type=float, help="largest distance to a group centre, um")
+    parser.add_argument("--out", type=Path, help="reStructuredText file")
+    parser.add_argument("--base", type=Path,
+                        help="DEF of the release whose spares an ECO's DEF (--def) uses, to report their use")
+    args = parser.parse_args()
+
+    sizes, directions, sites, pin_centres = read_lef(args.lef)
+    rows, components, nets, ports = read_def(args.def_file)
+    if args.base:
+        if args.max_distance is not None:
+            fail("--max-distance checks the group table, which --base does not print")
+        eco_usage(args, sizes, directions, pin_centres, components, nets, ports)
+        return
+
+    groups = spare_groups(components, nets, args.def_file, sizes, directions)
+    errors = tie_errors(groups, nets, directions)
     if errors:
         fail("; ".join(errors))
 

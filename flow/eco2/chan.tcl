@@ -53,7 +53,8 @@ set gates [list \
   [list kept_n OAI21 {A1 role:read_n A2 role:status_n B new:drop_seen Y new:kept_n}] \
   [list shown_n NAND2 {A role:status B new:drop_seen Y new:shown_n}] \
   [list read_data_n INV [list A pin:$read_data_name/D Y new:read_data_n]] \
-  [list read_data OAI21 {A1 role:in_reset A2 new:shown_n B new:read_data_n Y new:read_data}] \
+  [list read_data OAI21 {A1 role:in_reset A2 new:shown_n B new:read_data_n Y new:read_data} \
+    [list pin:$read_data_name/D]] \
 ]
 set mapping [spare_map $gates $eco_roles $eco_top_level]
 [$read_data_reg findITerm D] disconnect
@@ -134,6 +135,9 @@ foreach line [split [string trimright [read $chains_in] \n] \n] {
 close $chains_in
 close $chains_out
 if {$inserted != 1} { error "eco2: [$before getName] is in the chain table $inserted times" }
+
+# no input of a taken spare may be left on its group's tie
+spare_check_tied $mapping
 
 # every net whose pins changed loses its wires and is routed again; each must have been routed
 # below M5 before, so that the levels above keep every shape

@@ -145,7 +145,8 @@ eco2:
 	@$(MAKE) --no-print-directory eco2-chan eco2-top
 
 # equivalence of the ECO's partition netlist with the patched RTL, in the real folder, which the
-# checker needs
+# checker needs; the spare register that holds drop_seen takes the name that the patched
+# synthesis gives it, so that the checker pairs the two and reads the synthesis's hints
 ECO2_EQUIV = $(realpath $(ECO2_CHAN))/equiv
 eco2-equiv-chan: eco2-chan
 	@echo "equivalence: $(ECO2_CHAN)/6_final.v against the patched RTL"
@@ -153,7 +154,11 @@ eco2-equiv-chan: eco2-chan
 	@$(call equiv_reference,$(CHAN_TOP),$(ECO2_EQUIV)/in,$(call design_field,$(ECO2_CHAN_DESIGN),files),\
 	  $(call design_field,$(ECO2_CHAN_DESIGN),inc),$(LIBS_SS)) > $(ECO2_EQUIV)/reference.log 2>&1 || \
 	  { tail -5 $(ECO2_EQUIV)/reference.log; exit 1; }
-	@python3 flow/common/drop_ports.py $(ECO2_CHAN)/6_final.v $(ECO2_EQUIV)/in/netlist.v $(EQUIV_DROP_PORTS)
+	@python3 flow/common/drop_ports.py $(ECO2_CHAN)/6_final.v $(ECO2_EQUIV)/spared.v $(EQUIV_DROP_PORTS)
+	@python3 scripts/eco_rename.py $(ECO2_EQUIV)/spared.v $(ECO2_EQUIV)/in/netlist.v --rename \
+	  "$$(sed -n 's/^drop_seen: \(spare_[0-9]*_[0-9]*\) (SDFH.*/\1/p' $(ECO2_CHAN)/reports/eco2.rpt)=$$(grep -o \
+	  'u_regs\.drop_seen\$$[A-Za-z0-9_]*' $(ECO2_CHAN)/synth/$(CHAN_TOP).v | head -1)"
+	@rm $(ECO2_EQUIV)/spared.v
 	@cp -r $(ECO2_CHAN)/synth/stages $(ECO2_EQUIV)/in/stages
 	@$(call equiv_job,$(CHAN_TOP),$(ECO2_EQUIV)/job.yaml,netlist.v,$(LIBS_SS),stages)
 	@cd $(ECO2_EQUIV) && $(call EQUIV_RUN,job.yaml) > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }
@@ -171,9 +176,9 @@ eco2-hold-buffers:
 eco2-spares:
 	@mkdir -p $(ECO2_CHECKS)
 	python3 scripts/spare_table.py --def $(ECO2_CHAN)/6_final.def --base $(LP)/chan/6_final.def --lef $(LEFS) \
-	  --max-distance $(LP_SPARE_REACH_UM) --out $(ECO2_CHECKS)/spares_chan.rst
+	  --out $(ECO2_CHECKS)/spares_chan.rst
 	python3 scripts/spare_table.py --def $(ECO2_TOP)/6_final.def --base $(LP)/top/6_final.def --lef $(LEFS) \
-	  $(ECO2_CHAN)/$(CHAN_TOP).lef --max-distance $(LP_SPARE_REACH_UM) --out $(ECO2_CHECKS)/spares_top.rst
+	  $(ECO2_CHAN)/$(CHAN_TOP).lef --out $(ECO2_CHECKS)/spares_top.rst
 
 # the masks that changed against release 1.3, by GDS layer; a measurement, which fails if a kept
 # layer changed
@@ -210,10 +215,8 @@ ifndef ECO2_LEVELS
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_CHAN)/reports/eco2_region.png
 
-$(ECO2_CHAN)/reports/eco2_region.png: $(ECO2_CHAN)/6_final.odb scripts/eco_picture.tcl
-	FLOW_LEFS="$(LEFS)" FLOW_DEF=$(ECO2_CHAN)/6_final.def FLOW_PICTURE=$@ PICTURE_MARGIN_UM=6 \
-	  PICTURE_CELLS="$$(grep -oE 'spare_[0-9]+_[0-9]+' $(ECO2_CHAN)/reports/eco2.rpt | sort -u | tr '\n' ' ')" \
-	  PICTURE_NETS="eco2_.*" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO2_CHAN)/logs/picture_region.log 2>&1 || \
+$(ECO2_CHAN)/reports/eco2_region.png: $(ECO2_CHAN)/6_final.odb scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO2_CHAN)/6_final.def --base $(LP)/chan/6_final.def --lef $(LEFS) \
+	  --report $(ECO2_CHAN)/reports/eco2.rpt --out $@ --margin-um 6 > $(ECO2_CHAN)/logs/picture_region.log 2>&1 || \
 	  { tail -5 $(ECO2_CHAN)/logs/picture_region.log; exit 1; }
 endif

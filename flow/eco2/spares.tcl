@@ -210,6 +210,20 @@ proc spare_reconnect {iterm net} {
   $inst setDoNotTouch $kept
 }
 
+proc spare_check_tied {mapping} {
+  set block [ord::get_db_block]
+  foreach entry $mapping {
+    set inst [$block findInst [lindex $entry 1]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [string match spare_*_tie [$net getName]]} {
+        error "spares: [$inst getName]/[[$iterm getMTerm] getName] is left on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+}
+
 # longest distance from a cell to the other pins of the nets that it joins
 proc spare_reach {inst} {
   set centre [spare_centre $inst]

@@ -51,6 +51,9 @@ foreach entry $mapping {
   eco_note "$name: $inst ($master) $pins"
 }
 
+# no input of a taken spare may be left on its group's tie
+spare_check_tied $mapping
+
 # every net whose pins changed loses its wires and is routed again; each must have been routed
 # below M5 before, so that the levels above keep every shape
 set touched {}
