@@ -13,8 +13,9 @@ ECO2_CHECKS := $(ECO2)/checks
 ECO2_CHAN_DESIGN := $(ECO2)/scdma_chan.json
 ECO2_TOP_DESIGN := $(ECO2)/scdma_top.json
 ECO2_SOURCES := $(shell find rtl tb model tests/model tests/cases -type f -not -path '*__pycache__*' | sort)
-# the masks that the fix leaves alone
-ECO2_KEPT_LAYERS := M5,M6,M7,M8,M9,V4,V5,V6,V7,V8
+# the masks that the fix leaves alone, of those that each level's GDS holds
+ECO2_KEPT_CHAN := M5,M6,V4,V5
+ECO2_KEPT_TOP := M5,M6,M7,V4,V5,V6
 
 # every level at its ECO folder, with the patched design files and release 1.3's settings
 eco2_make = $(MAKE) --no-print-directory ECO2_LEVELS=1 CHAN=$(ECO2_CHAN) TOP=$(ECO2_TOP) HANDOFF=$(ECO2_HANDOFF) \
@@ -185,9 +186,9 @@ eco2-spares:
 eco2-masks:
 	@mkdir -p $(ECO2_CHECKS)
 	$(PYTHON_EXE) scripts/gds_layers.py --old $(LP)/chan/6_final.gds --new $(ECO2_CHAN)/6_final.gds \
-	  --top $(CHAN_TOP) --expect-unchanged $(ECO2_KEPT_LAYERS) --out $(ECO2_CHECKS)/masks_chan.rst
+	  --top $(CHAN_TOP) --expect-unchanged $(ECO2_KEPT_CHAN) --out $(ECO2_CHECKS)/masks_chan.rst
 	$(PYTHON_EXE) scripts/gds_layers.py --old $(LP)/top/6_final.gds --new $(ECO2_TOP)/6_final.gds \
-	  --top $(TOP_TOP) --expect-unchanged $(ECO2_KEPT_LAYERS) --out $(ECO2_CHECKS)/masks_top.rst
+	  --top $(TOP_TOP) --expect-unchanged $(ECO2_KEPT_TOP) --out $(ECO2_CHECKS)/masks_top.rst
 
 # the checks of release 1.3 on the ECO's levels: flat timing, the budget, scan shift with the new
 # chain length, the four-state check and the chip-feed latency on the patched RTL, the SLVT
