@@ -423,8 +423,8 @@ Hand-off views
 ``build/handoff/scdma_chan/`` and ``build/handoff/scdma_top/`` from the
 final database of that level. Each build with a folder of its own writes
 the same views into that folder (``build/eco1/handoff``,
-``build/g1200/handoff``, ``build/lp/handoff``), and ``make handoff`` builds
-those of release 1.3. The top is built against the hand-off
+``build/g1200/handoff``, ``build/lp/handoff``, ``build/eco2/handoff``), and
+``make handoff`` builds those of release 1.4. The top is built against the hand-off
 abstract and Liberty of the partition, and both folders describe the same
 partition.
 
@@ -686,7 +686,8 @@ hold +8.7 ps at FF, and the top +19.9 ps (``mac_ready`` into
 Release 1.3
 -----------
 
-Release 1.3 is the 1.0 GHz build for integration. It implements release
+Release 1.3 was the 1.0 GHz build for integration until release 1.4,
+which changes its metal alone (section Release 1.4). It implements release
 1.1's RTL anew for power and area ("Power and area recovery"): synthesis
 turns register enables into clock gates, the scan chains follow the built
 clock tree, the top repairs hold only where the margin is missed, and both
@@ -696,7 +697,7 @@ behaviour at the ports and the constraints are those of release 1.1.
 ``make lp`` builds both levels in ``build/lp`` and writes their views into
 ``build/lp/handoff/scdma_chan/`` and ``build/lp/handoff/scdma_top/``, with
 the names, contents and manifest of section Hand-off views; ``make
-handoff`` builds the same. ``make handoff-levels`` writes the views of
+handoff`` built the same until release 1.4. ``make handoff-levels`` writes the views of
 release 1.0's levels into ``build/handoff``, and the ECO and grade builds
 keep their own folders. ``make signoff-lp`` builds both levels and runs the
 sign-off command and the project checks on them. The views handed over
@@ -761,8 +762,72 @@ Unused inputs of a partly used group stay on the tie net. A fix that needs
 more cells of one kind than a group holds takes them from the next group,
 at the cost of longer wires.
 
-Estimates
----------
+Release 1.4
+-----------
+
+Release 1.4 is the 1.0 GHz build for integration. It adds STATUS bit 7 to
+each channel and reads IDENTITY as 0x5CD70104 (interface description,
+Channel registers and Contention), and it is made on release 1.3's routed
+databases with release 1.3's spare cells and new wires alone ("Metal-only
+ECO"). Every cell of release 1.3 keeps its master and place at both
+levels, fill included, so integration re-orders metal and via masks only.
+The outline, pins, pin order, ports, corridor and port budgets are those of
+release 1.3.
+
+``make eco2`` builds both levels in ``build/eco2`` from release 1.3's, and
+writes their views into ``build/eco2/handoff/scdma_chan/`` and
+``build/eco2/handoff/scdma_top/``, with the names, contents and manifest of
+section Hand-off views; ``make handoff`` builds the same. ``make
+signoff-eco2`` signs off both levels and runs the project checks on them.
+The views handed over for 1.4 are those of the release run of run record
+release_1_4.
+
+.. table:: What release 1.4 changes for integration
+
+   ===========================  ===================================================================
+   item                         release 1.4 against 1.3
+   ===========================  ===================================================================
+   masks, both levels           M2, V1, V2, M3, V3 and M4 (``make eco2-masks``); every base layer,
+                                M1, V4 and above as in release 1.3 (GDS compared layer by layer,
+                                and the sign-off's frozen check)
+   cells                        none added, removed, moved or resized; 11 spares taken in the
+                                partition and 3 at the top
+   partition Liberty            written anew from the ECO's database; the new register
+                                ``drop_seen`` is inside, on a leaf of the free-running tree
+   scan chains                  partition chain 0 grows from 3,353 to 3,354 flops and no longer
+                                inverts; so do the top's chains ``2n`` (table below)
+   partition abstract           obstructions of M2 to M4 follow the new wires; pins, M5 and the
+                                M6 corridor unchanged
+   port budgets                 unchanged, checked in all eight contexts (``make eco2-checks``)
+   ===========================  ===================================================================
+
+.. table:: Scan chains of release 1.4 (``make scan-sim-chan`` and ``make scan-sim-top`` on the eco2 build)
+
+   ==========  ========================  ========  =====  =======
+   top bit     chain                     clock     flops  inverts
+   ==========  ========================  ========  =====  =======
+   ``2n``      bit 0 of ``u_chan<n>``    ``clk``   3,354  no
+   ``2n+1``    bit 1 of ``u_chan<n>``    ``clk``   3,354  no
+   ``16``      the top's core chain      ``clk``   2,891  once
+   ``17``      the top's fabric chain    ``hclk``  99     once
+   ==========  ========================  ========  =====  =======
+
+The new register sits at position 715 of the partition's chain 0 (counted
+from 0 at ``scan_in``), between
+``u_drain.hold_full`` and ``u_drain.out_valid``, on their leaf of the clock
+tree (``scan_chains.txt`` of the eco2 build).
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+``make eco2-spares`` writes the spares taken, with the nets each joins and
+its distance to the farthest pin, and the spares left in each group, into
+``build/eco2/checks/``. The partition's fix took cells of groups 04, 09,
+12 and 16, and the top's of groups 38 and 40. The other 26 groups of the
+partition and 46 of the top are untouched, and groups 12 and 09 keep 5 and
+8 cells. A later fix near the register bridge's read path in the partition
+finds its nearest full groups a group further out.
+
 
 The kit's SRAM macros, ``fakeram_256x64`` and ``fakeregfile_128x64``, have
 a typical timing view only and no layout. Both levels derate them by 10%
