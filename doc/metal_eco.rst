@@ -90,21 +90,21 @@ NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and SDFHx1.
 
 .. table:: Partition: new logic
 
-   ==================  =======  =====================================================
-   signal              cell     function
-   ==================  =======  =====================================================
-   ``ring_full``       INV      ``!ring_full_n``
-   ``chip_drop_cause`` AO22     ``accepting & ring_full | settings_bad & settings_bad``
-   ``short_or_queue``  AO22     ``frame_start & written_seen | frame_end & record_push_n``
-   ``no_drop``         AOI21    ``!(chip_valid & chip_drop_cause | short_or_queue)``
-   ``drop_seen_next``  AOI21    ``!(no_drop & kept_n | in_reset)``
-   ``drop_seen_n``     SDFHx1   register, QN
-   ``drop_seen``       INV      ``!drop_seen_n``
-   ``kept_n``          OAI21    ``!((read_n | status_n) & drop_seen)``
-   ``shown_n``         NAND2    ``!(status & drop_seen)``
-   ``read_data_n``     INV      complement of ``reg_rdata[7]``'s present D input
-   ``read_data``       OAI21    ``!((in_reset | shown_n) & read_data_n)``
-   ==================  =======  =====================================================
+   ====================  =======  =====================================================
+   signal                cell     function
+   ====================  =======  =====================================================
+   ``ring_full``         INV      ``!ring_full_n``
+   ``chip_drop_cause``   AO22     ``accepting & ring_full | settings_bad & settings_bad``
+   ``short_or_queue``    AO22     ``frame_start & written_seen | frame_end & record_push_n``
+   ``no_drop``           AOI21    ``!(chip_valid & chip_drop_cause | short_or_queue)``
+   ``drop_seen_next``    AOI21    ``!(no_drop & kept_n | in_reset)``
+   ``drop_seen_n``       SDFHx1   register, QN
+   ``drop_seen``         INV      ``!drop_seen_n``
+   ``kept_n``            OAI21    ``!((read_n | status_n) & drop_seen)``
+   ``shown_n``           NAND2    ``!(status & drop_seen)``
+   ``read_data_n``       INV      complement of ``reg_rdata[7]``'s present D input
+   ``read_data``         OAI21    ``!((in_reset | shown_n) & read_data_n)``
+   ====================  =======  =====================================================
 
 ``read_data`` is the new D input of ``reg_rdata[7]``: its old value, or
 ``!in_reset & status & drop_seen``. The register is clock-gated on

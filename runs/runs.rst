@@ -369,3 +369,50 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.31 mW; hold buffers 669 /
        98
      - release_1_3
+   * - first ECO route of release 1.4: changed nets on M2 to M4 guides,
+       router given the full range
+     - partition, top
+     - ECO stage, routed
+     - +22.8 / +99.9
+     - 0
+     - +11.6 / +6.2
+     - 0
+     - 0 router
+     - 89 and 28 wire and via entries on M5 (VIA45 and jogs): not kept
+     - release_1_4
+   * - ECO route of release 1.4 with the changed nets first and without
+       timing (kept)
+     - partition, top
+     - ECO stage, routed
+     - +22.8 / +99.9
+     - 0
+     - +11.6 / +6.2
+     - 0
+     - 0 router
+     - no shape from V4 up changed; 11 and 3 spares taken; no cell
+       added, moved or resized
+     - release_1_4
+   * - whole run of ``make signoff-eco2 --record`` (release 1.4)
+     - partition, top
+     - sign-off, PASS at both levels; eco2 checks pass
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
+       98
+     - release_1_4
+   * - release run (1.4): ``make signoff-eco2`` with release bars on a
+       fresh clone of ``de8727c``
+     - partition, top
+     - sign-off with release bars, PASS at both levels; eco2 checks pass;
+       DEFs equal to the whole run's
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
+       98; masks M2 to M4 and V1 to V3
+     - release_1_4
