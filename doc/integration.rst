@@ -203,8 +203,9 @@ edge.
                                           with asynchronous clear and      behind the
                                           two plain flops                  synchronizer
    ``hresetn``, top, east edge  ``hclk``  through a two-flop synchronizer  with the pin, which    3 rising ``hclk``
-                                                                           AHB-Lite releases on   edges
-                                                                           an ``hclk`` edge
+                                          to the bridge's flops, and at    AHB-Lite releases on   edges
+                                          once from the pin to its         an ``hclk`` edge
+                                          transfer and request enables
    ``rst_n``, partition         ``clk``   synchronous, from the top's      synchronous
                                           synchronizer, registered once
                                           more in the band
@@ -220,10 +221,13 @@ after ``rst_n`` rises may get either ERROR or OKAY.
 
 A reset of the fabric domain (``hresetn``) resets the AHB-Lite side of the
 bridge and abandons an access in flight, though a write that the core has
-already seen takes effect. ``hreadyout`` is high while ``hresetn`` is low,
-and the first access afterwards waits with ``hreadyout`` low until 32
-``hclk`` cycles have passed. The specification, section Resets, gives what
-each reset alone does in full.
+already seen takes effect. From the fall of the pin the bridge takes no
+transfer and raises no request, so a write whose request has not risen has
+no effect, whatever the master drives on ``hwdata`` during the reset.
+``hreadyout`` is high while ``hresetn`` is low, and the first access to a
+register afterwards waits with ``hreadyout`` low until 32 ``hclk`` cycles
+have passed. A transfer that gets ERROR gets it at once. The specification,
+section Resets, gives what each reset alone does in full.
 
 After a reset, software writes each channel's FRAME_CONFIG, then
 CHANNEL_ENABLE, then FRAME_LOAD. The FRAME_LOAD write must end its data

@@ -102,7 +102,7 @@ are accepted. A transfer of another size, to an unaligned or unmapped
 address, or while the core is in reset, gets a two-cycle ERROR response.
 IDLE and BUSY transfers get a zero-wait OKAY response. A read of a
 write-only field returns zero, and a write to a read-only register is
-ignored.
+ignored. Bits that no table lists read 0 and ignore writes.
 
 .. table:: Address map
 
@@ -212,7 +212,8 @@ range until the frame's last chip or its drop. IDENTITY reads 0x5CD70100 in
 releases 1.0 to 1.3, and firmware can't tell from the registers which
 meaning of bit 0 a block of these releases has. Their release is named in
 the hand-off views' manifest. Release 1.4 reads 0x5CD70104, whose low half
-is the version (major 1, minor 4).
+is the version (major 1, minor 4). Release 1.5 changes no register and
+reads 0x5CD70104 as well.
 
 STATUS bit 7 is set by every drop of any of the four kinds (ring, queue,
 short-frame and settings), also one whose counter is already saturated. A
@@ -246,7 +247,9 @@ A core reset (``rst_n``) clears bit 7. A drop caused in a cycle in which
 ``rst_n`` is low at the partition's pins is not shown, and a STATUS read
 strobe in such a cycle returns zero. The first STATUS read after the reset
 shows the drops caused after it. A reset of the fabric alone (``hresetn``)
-leaves bit 7 as it is.
+leaves bit 7 as it is. A STATUS read that the core has taken clears bit 7
+even when ``hresetn`` abandons its transfer, and the drop then shows only in
+its counter.
 
 Contention
 ----------
@@ -263,12 +266,22 @@ Contention
    register write to FRAME_CONFIG during a frame    acts from the next ``frame_start``
    register write and ``frame_start`` together      the frame takes the old settings
    several channels with a packet at the arbiter    round robin from the channel after the last
-                                                    granted; a grant lasts one whole packet
+                                                    granted; a grant lasts one whole packet; the
+                                                    next grant is made when the granted packet's
+                                                    last word has left the arbiter, also while
+                                                    ``mac_ready`` is low, so that while the link
+                                                    is stopped at most one packet after the one
+                                                    on ``mac_*`` is already granted, among the
+                                                    channels that had a packet then
    ``frame_strobe`` and a chip in one cycle         the chip is chip 0 of the new frame
    ``dec_ready`` falls with words in flight         up to two more words arrive; the first
                                                     station has room for them
    AHB access while the core is in reset            ERROR response
-   AHB access within 32 cycles after ``hresetn``    waits with ``hreadyout`` low, then proceeds
+   AHB access within 32 cycles after ``hresetn``    an access to a register waits with
+                                                    ``hreadyout`` low, then proceeds; a transfer
+                                                    that gets ERROR gets it at once
+   AHB transfer cut by ``hresetn`` before the       never reaches the core: a write has no effect
+   bridge raises its request                        and a STATUS read leaves bit 7 as it is
    FRAME_LOAD write near ``frame_strobe``           the order is free when the write's data phase
                                                     ends less than 40 ``clk`` cycles before the
                                                     strobe at the pin; otherwise the strobe takes

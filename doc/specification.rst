@@ -110,7 +110,8 @@ ownership in that cycle, and a slot released in that cycle still counts as
 held. If another frame holds it, the frame being written is dropped: its
 slots are freed, the ring-drop count is incremented, and writing resumes at
 the next ``frame_start``. A frame in despread, or waiting for it, is never
-overwritten.
+overwritten. A frame is dropped and counted once, so a frame already dropped
+is not counted again at the next ``frame_start``.
 
 A frame is also dropped, and counted, in these cases.
 
@@ -123,6 +124,9 @@ A frame is also dropped, and counted, in these cases.
    last chip while four completed frames wait             queue drop
    settings out of range, at the frame's first chip       settings drop
    =====================================================  ================
+
+A first chip that finds the settings out of range and its slot held counts
+one settings drop and no ring drop.
 
 Settings are out of range when ``C`` is below 2 or above 32, when the
 modulation code is 6 or 7, or when a mini-slot has fewer than four symbols
@@ -204,7 +208,10 @@ decoder one symbol a cycle, in order. The next pass starts in the following
 cycle. If the holding register has not drained when the next pass ends, the
 lanes wait. A frame takes ``ceil(N / LANES)`` passes of 128 cycles, 21,888
 cycles at 12 lanes for ``N`` = 2,048, plus the stall cycles of the write
-buffer.
+buffer. When no frame is in despread, a frame's first pass starts
+``LANES + 16`` cycles after its last chip is in the input register, 28
+cycles at 12 lanes. The first frame after a core reset starts one cycle
+sooner.
 
 The despread-cycle register gives the cycles from the start of a frame's
 first pass to the end of its last pass, with stalls and waits for the
@@ -395,7 +402,10 @@ beats.
 
 The MAC arbiter grants one channel for a whole packet, in round-robin order
 starting after the channel last granted. After a reset it starts at
-channel 0.
+channel 0. The next grant is made when the granted packet's last word has
+left the arbiter, also while ``mac_ready`` is low, so that while the link is
+stopped at most one packet after the one on ``mac_*`` is already granted,
+among the channels that had a packet then.
 
 Frame latency
 -------------
@@ -413,6 +423,7 @@ in step) is as follows.
    step                                   cycles
    =====================================  ==============
    chip feed                              4
+   last chip to the first pass            28
    despread, 171 passes                   21,888
    write stalls at 5.12 Mchip/s           at most 1
    drain and decoder of the last pass     about 250
@@ -425,7 +436,10 @@ in step) is as follows.
 A 16-word packet takes 17 cycles on ``dec_*``, which sets the arbiter's
 pace. The margin of about 2,600 cycles also covers chips that arrive faster
 than the rated rate, as in the testbench, as long as a frame's chips take
-at least as long as the previous frame's despread.
+at least as long as the previous frame's despread. Such chips can still find
+a slot held: when two frames in a row have more than 24 intervals together,
+the later one is dropped for the ring if its interval ``24 - K``, with ``K``
+the earlier frame's, arrives before the earlier frame's despread has ended.
 
 Top level
 ---------
@@ -852,8 +866,11 @@ for at least 16 ``clk`` cycles, so that the fabric side always sees it.
 The fabric reset ``hresetn`` asserts through a two-flop synchronizer and
 releases with ``hresetn`` itself, which AHB-Lite deasserts on an ``hclk``
 edge. The bridge therefore takes a transfer in the first cycle after
-``hresetn`` rises. ``hresetn`` must stay low for at least three ``hclk``
-edges, and ``hreadyout`` is high whenever ``hresetn`` is low.
+``hresetn`` rises. The bridge also reads the pin itself, so that from the
+fall of ``hresetn`` it takes no transfer and raises no request to the core,
+although its flops see the reset only two ``hclk`` edges later. ``hresetn``
+must stay low for at least three ``hclk`` edges, and ``hreadyout`` is high
+whenever ``hresetn`` is low.
 
 A reset of the core domain alone (``rst_n``) resets the partitions, the
 chip feed, the frame-timing unit, the arbiter and the core side of the
@@ -861,7 +878,10 @@ bridge. ``mac_valid`` is low and chips are ignored, and every frame in
 flight is lost. The frame counter is invalid until it is loaded again. The
 fabric side sees the core's reset through a synchronizer: it completes a
 waiting access with an ERROR response, drops its request, and answers every
-later access with ERROR until the core is out of reset. After its reset,
+later access with ERROR until the core is out of reset. An access whose
+address phase ends at the third ``hclk`` edge or later after the fourth
+``clk`` edge that follows the fall of ``rst_n`` at the pin gets ERROR, and
+an earlier one may complete. After its reset,
 the core side takes a request only once it has seen the request low, so a
 request that was high across the reset is never served. An access that
 starts within 12 ``hclk`` cycles after ``rst_n`` rises at the pin gets
@@ -869,13 +889,18 @@ either ERROR, and has no effect, or OKAY, and takes effect.
 
 A reset of the fabric domain alone (``hresetn``) resets the AHB side of the
 bridge and abandons an access in flight. A write that the core has seen
-takes effect, and a later read shows whether it did. The fabric side loads
+takes effect, and a later read shows whether it did. An access whose request
+has not risen when ``hresetn`` falls never reaches the core, so a write cut
+in its first data-phase cycle has no effect and a read cut so leaves STATUS
+bit 7 as it is. A request that has risen carries the address and data of its
+own transfer. The fabric side loads
 the address, data and direction registers that cross to the core only when
 it raises its request, and the core copies them into its own registers in
 the cycle in which its synchronizer shows the request, so a later transfer
-can't change an abandoned access. After ``hresetn`` ends, a transfer is
-accepted at once but waits with ``hreadyout`` low until 32 ``hclk`` cycles
-have passed and the acknowledge is low. A core access takes at most about
+can't change an abandoned access. After ``hresetn`` ends, an access to a
+register is accepted at once but waits with ``hreadyout`` low until 32
+``hclk`` cycles have passed and the acknowledge is low. A transfer that gets
+ERROR gets it at once. A core access takes at most about
 14 ``clk`` cycles (request synchronizer 2, decode 1, band registers to the
 partition 3, the partition's read 2, band registers back 3, acknowledge 2
 and margin): 5.6 ``hclk`` cycles at the 1.0 ns core clock, 4.7 at 0.833 ns
