@@ -27,14 +27,16 @@ EQUIV := eqcheck
 EQUIV_WALL_S ?= 1500
 
 # reference for the equivalence checker, scan outputs taken off
-# $(1) top, $(2) output folder, $(3) sources, $(4) include dirs, $(5) liberty
+# $(1) top, $(2) output folder, $(3) sources, $(4) include dirs, $(5) liberty, $(6) modules kept as
+# black boxes (none if left out)
 define equiv_reference
-	$(SYNTH) ref --top $(1) $(foreach l,$(5),--lib $(l)) $(foreach d,$(4),-I $(d)) \
+	$(SYNTH) ref --top $(1) $(foreach l,$(5),--lib $(l)) $(foreach d,$(4),-I $(d)) $(foreach box,$(6),--blackbox $(box)) \
 	  --remove-port scan_out --findings $(2)/ref.findings -o $(2)/ref.v $(3)
 endef
 
 # job file; scan_en held low, scan outputs dropped from both sides
-# $(1) top, $(2) job file, $(3) netlist name in the job folder, $(4) liberty, $(5) stages folder name
+# $(1) top, $(2) job file, $(3) netlist name in the job folder, $(4) liberty, $(5) stages folder name,
+# $(6) clocks (clk if left out); with several clocks, pulses on clocks and resets are not judged
 define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -45,7 +47,8 @@ define equiv_job
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(foreach clock,$(or $(6),clk),'$(clock)')))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/$(5)']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
