@@ -212,6 +212,7 @@ include flow/eco1.mk
 include flow/grade1200/grade.mk
 include flow/lp/lp.mk
 include flow/eco2/eco2.mk
+include flow/eco3/eco3.mk
 -include scripts/checks.mk
 -include scripts/eco1_scan_test.mk
 -include scripts/pictures.mk

@@ -202,10 +202,9 @@ edge.
    ``rst_n``, top, north edge   ``clk``   through a two-flop synchronizer  on a ``clk`` edge,     16 ``clk`` cycles
                                           with asynchronous clear and      behind the
                                           two plain flops                  synchronizer
-   ``hresetn``, top, east edge  ``hclk``  through a two-flop synchronizer  with the pin, which    3 rising ``hclk``
-                                          to the bridge's flops, and at    AHB-Lite releases on   edges
-                                          once from the pin to its         an ``hclk`` edge
-                                          transfer and request enables
+   ``hresetn``, top, east edge  ``hclk``  at the next ``hclk`` edge, with  with the pin, which    3 rising ``hclk``
+                                          no synchronizer; transfers and   AHB-Lite releases on   edges
+                                          requests stop at the fall        an ``hclk`` edge
    ``rst_n``, partition         ``clk``   synchronous, from the top's      synchronous
                                           synchronizer, registered once
                                           more in the band
@@ -228,6 +227,14 @@ no effect, whatever the master drives on ``hwdata`` during the reset.
 register afterwards waits with ``hreadyout`` low until 32 ``hclk`` cycles
 have passed. A transfer that gets ERROR gets it at once. The specification,
 section Resets, gives what each reset alone does in full.
+
+The fall of ``hresetn`` is asynchronous to ``hclk``. A request that rises
+at the edge just after the fall carries the HWDATA that the bridge sampled
+at that edge, so the master must hold HWDATA for 144 ps after the fall at
+the pin (SS; 73 ps at FF), as the ECO stage of release 1.5 measures on the
+routed top (``build/eco3/top/reports/eco3.rpt``). For a master whose data
+register resets with ``hresetn``, its reset-to-output delay and the board
+must give this time.
 
 After a reset, software writes each channel's FRAME_CONFIG, then
 CHANNEL_ENABLE, then FRAME_LOAD. The FRAME_LOAD write must end its data

@@ -863,14 +863,16 @@ stations that receive ``dec_*`` take it through the same two registers, so
 that they enter and leave reset with the partitions. ``rst_n`` must stay low
 for at least 16 ``clk`` cycles, so that the fabric side always sees it.
 
-The fabric reset ``hresetn`` asserts through a two-flop synchronizer and
+The fabric reset ``hresetn`` reaches the bridge's flops without a
+synchronizer, so every ``hclk`` edge at which it is low resets them, and it
 releases with ``hresetn`` itself, which AHB-Lite deasserts on an ``hclk``
 edge. The bridge therefore takes a transfer in the first cycle after
-``hresetn`` rises. The bridge also reads the pin itself, so that from the
-fall of ``hresetn`` it takes no transfer and raises no request to the core,
-although its flops see the reset only two ``hclk`` edges later. ``hresetn``
-must stay low for at least three ``hclk`` edges, and ``hreadyout`` is high
-whenever ``hresetn`` is low.
+``hresetn`` rises. From the fall of ``hresetn`` the bridge takes no
+transfer and raises no request to the core. The fall is asynchronous: a
+flop may take its reset at the first edge after it or at the next, and the
+request is stopped before the registers that cross to the core can miss
+their load. ``hresetn`` must stay low for at least three ``hclk`` edges,
+and ``hreadyout`` is high whenever ``hresetn`` is low.
 
 A reset of the core domain alone (``rst_n``) resets the partitions, the
 chip feed, the frame-timing unit, the arbiter and the core side of the

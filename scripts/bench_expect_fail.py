@@ -9,15 +9,22 @@ fails with other messages or prints fewer failed checks than it counts, on a sim
 error, a missing verdict or a time-out, and on a missing file or a run that the
 description lacks.
 
-Seen to pass on release 1.5's testbench with fabric_reset on release 1.4's RTL (16
-failed checks: the cut writes read back the HWDATA driven after hresetn fell, and
-STATUS bit 7 is lost after a cut read), and with backpressure and registers on release
-1.5's RTL with tests/negative/arbiter_skip_after_stall.patch (grant 2 out of round-robin
-order in each). Seen to fail on the same runs on release 1.5's RTL without the fault,
-where they pass ("test=fabric_reset: BENCH PASS, expected BENCH FAIL"), and on a
-pattern that no failed check matches, a failed check that no pattern matches, a run
-name that the description lacks, a time-out, a simulator that exits with an error and
-a missing design description.
+--extra compiles more testbench files beside the description's, such as the bridge
+scoreboard, and --plusargs adds plusargs to every run (+scoreboard).
+
+Seen to pass on release 1.5's testbench with fabric_reset on release 1.4's RTL (31
+failed checks: the cut writes read back the HWDATA driven after hresetn fell, STATUS
+bit 7 is lost after a cut read, hreadyout waits with no transfer, and a write held on
+the bus after the fall starts an ERROR), on release 1.5's RTL with
+tests/negative/bridge_reset_synchronized.patch (14: the late-pin trials), on release
+1.5's RTL with tests/negative/bridge_request_late_reset.patch and the scoreboard (13
+accesses at the partitions' pins that no transfer asked for), and with backpressure and
+registers on release 1.5's RTL with tests/negative/arbiter_skip_after_stall.patch
+(grant 2 out of round-robin order in each). Seen to fail on the same runs on release
+1.5's RTL without the fault, where they pass ("test=fabric_reset: BENCH PASS, expected
+BENCH FAIL"), and on a pattern that no failed check matches, a failed check that no
+pattern matches, a run name that the description lacks, a time-out, a simulator that
+exits with an error, a missing design description and a missing extra file.
 """
 
 import argparse
@@ -66,6 +73,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--design", required=True, type=Path, help="the top's design description (JSON)")
     parser.add_argument("--models", nargs="*", default=[], help="cell models that the RTL instantiates")
+    parser.add_argument("--extra", nargs="*", default=[], help="more testbench files, compiled beside the bench")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs added to every run")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a testbench")
     parser.add_argument("--expect", nargs="+", action="append", required=True, metavar=("RUN", "PATTERN"),
                         help="a run's name, then the patterns of its failed checks")
@@ -81,7 +90,7 @@ def main():
     bench = design.get("bench") or {}
     runs = {run_name(plusargs): plusargs for plusargs in bench.get("plusargs") or []}
     sources = ([Path(name) for name in args.models] + [Path(name) for name in design.get("files") or []]
-               + [Path(name) for name in bench.get("files") or []])
+               + [Path(name) for name in bench.get("files") or []] + [Path(name) for name in args.extra])
     missing = [str(path) for path in sources if not path.is_file()]
     missing += [name for name in design.get("inc", []) + bench.get("inc", []) if not Path(name).is_dir()]
     if not bench.get("files"):
@@ -112,7 +121,7 @@ def main():
     results = []
     for name, patterns in expected:
         log = args.out / f"{name.replace('=', '_').replace(',', '_')}.log"
-        command = shlex.split(args.simulator) + ["-f", str(file_list)] + runs[name].split()
+        command = shlex.split(args.simulator) + ["-f", str(file_list)] + runs[name].split() + args.plusargs
         if period is not None:
             command.append(f"+period_ns={period}")
         start = time.time()

@@ -28,12 +28,6 @@ ifndef ECO2_LEVELS
 .PHONY: eco2-src eco2-chan eco2-top eco2 signoff-eco2 eco2-checks eco2-equiv-chan eco2-spares eco2-masks \
   eco2-hold-buffers
 
-# the hand-off views for integration are this release's
-ifeq ($(ECO1_LEVELS)$(G1200_LEVELS)$(LP_LEVELS),)
-.PHONY: handoff
-handoff: eco2
-endif
-
 eco2-src: $(ECO2)/src.done
 
 # release 1.1's patches, then this release's, on a copy of rtl/, tb/ and the model with its tests

@@ -124,7 +124,8 @@ proc spare_mean {points} {
 # function), a net of the design (net:NAME), an existing pin's net (pin:INST/PIN) or a new net of
 # the ECO (new:NAME). Each gate takes the free spare of its kind nearest to the mean of what it
 # joins and of its anchors (signals it will drive later, such as a pin moved to its output), and
-# each role the net among its candidates nearest to that spare.
+# each role the net among its candidates nearest to that spare. New nets take the stage's name
+# (eco_stage) as a prefix.
 proc spare_map {gates roles top_level} {
   set block [ord::get_db_block]
   set new_points {}
@@ -175,8 +176,8 @@ proc spare_map {gates roles top_level} {
           set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
         }
         new {
-          set net [$block findNet eco2_$value]
-          if {$net eq "NULL"} { set net [odb::dbNet_create $block eco2_$value] }
+          set net [$block findNet ${::eco_stage}_$value]
+          if {$net eq "NULL"} { set net [odb::dbNet_create $block ${::eco_stage}_$value] }
         }
       }
       set iterm [$inst findITerm $pin]
