@@ -9,7 +9,7 @@ came from a further reading of the architecture. The change of release 1.1
 was reviewed in the same way (E1 to E10), and so was the plan of the
 1200 MHz grade (G1 to G9). Two findings on the records of release 1.2
 (V1 and V2) were fixed in release 1.2.1. The plans of release 1.3 (L1 to
-L13) and release 1.4 (M1 to M5) were reviewed in the same way. Each row gives the failing
+L13), release 1.4 (M1 to M5) and release 1.5 (B1 to B12) were reviewed in the same way. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -733,6 +733,129 @@ was part of the review. The plan and the flow were then fixed.
      - A gate that drives an existing pin is also drawn to that pin (its
        anchor), at both levels.
      - ECO report (distance of each spare to the farthest pin it joins)
+
+Release 1.5 plan
+----------------
+
+The first form of release 1.5's plan ("Bridge reset mend") qualified
+``transfer`` and ``raise`` with the pin and kept the bridge's flops on the
+fabric reset synchronizer. It was given to a reviewer who had no part in
+it, with the requirements, the plan, its RTL patch, the bridge's RTL and
+the top's constraints. The reviewer simulated the RTL with a delayed pin, a
+master that changes its outputs after the fall and a scoreboard at the
+bridge's core side, on the mended RTL, release 1.4's and four variants. No
+layout was part of the review. The plan, the patch and the ECO were then
+changed to the form that the plan now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - ``hresetn`` falls 0.1 ns before the address-phase edge of a write
+       and stays low across three edges; the design sees the pin 0.3 ns
+       late. The synchronizer's first stage misses the first edge, so the
+       bridge's flops are never reset, and the write is raised after the
+       release with the HWDATA of that time and no hold-off.
+     - serious
+     - The bridge takes its reset from the pin itself, so every low edge
+       resets it; the synchronizer is removed (``eco/bridge_reset.patch``).
+     - ``fabric_reset`` late-pin trials; ``make eco3-bench-bad`` (the
+       first form fails them)
+   * - B2
+     - A fall near the edge that raises the request can reach the request
+       and the crossing registers' clock gates in either order; a positive
+       margin is not enough, and hold buffers move the pin's paths.
+     - serious
+     - The request's D is stopped from the pin's buffer, ahead of the long
+       reset path to the gates. The ECO stage measures the order on the
+       routed, extracted top with setup and hold windows and stops if it is
+       not positive; the order through the old D logic alone is reported
+       as the bad input.
+     - ECO stage report: +133.0 ps (SS), +69.3 ps (FF); -272.2 / -127.3
+       ps without the term
+   * - B3
+     - A request that carries the previous access's address and data (a
+       repeated write) passes the cut-write checks.
+     - serious
+     - A scoreboard at the partitions' register pins checks every core
+       access against a transfer the bus took. The sign-off's bench
+       refuses references into the design, so it runs in the project's
+       own runs only, and it can't see global registers or read data.
+     - ``make eco3-bench-bad`` (``bridge_request_late_reset``);
+       ``make eco3-bench-periods``
+   * - B4
+     - Removing the pin from ``transfer`` survives every run.
+     - minor
+     - None possible at the pins: with the flops reset at every low edge
+       the change is invisible there, as the held-write trial shows. The
+       qualification stays, since the address registers must not take
+       AHB inputs in reset. Listed as a weakness.
+     - held-write trial of ``fabric_reset`` (fails on release 1.4)
+   * - B5
+     - A STATUS read cut after its first data-phase cycle clears bit 7
+       and returns nothing.
+     - minor
+     - Specified: a STATUS read that the core has taken clears bit 7 even
+       when ``hresetn`` abandons it (interface description, Channel
+       registers).
+     - not tested (verification plan, weaknesses)
+   * - B6
+     - A fall 0.25 ns before the edge with HWDATA changing at the fall
+       raises the request with the data of the reset.
+     - serious
+     - The ECO stage measures how long HWDATA must hold after the fall
+       (143.9 ps at SS, 73.1 ps at FF); the integration notes give it.
+     - ECO stage report; integration notes, Resets
+   * - B7
+     - The fall now reaches D and enable pins directly, and neither timing
+       analysis nor the crossing check models it, since the constraints
+       time ``hresetn`` as a synchronous input.
+     - minor
+     - Stated in the plan; the order measurement of B2 stands for it.
+     - ECO stage report
+   * - B8
+     - The plan's bench patch did not exist yet, so nothing showed the
+       test failing on release 1.4.
+     - minor
+     - ``tb/eco3_bench.patch`` is in the tree and its checks are run on
+       the bad inputs.
+     - ``make eco3-bench-bad``
+   * - B9
+     - A tap on the pin's buffer loads the ``hresetn`` to ``hreadyout``
+       path, whose budget is 225 ps.
+     - minor
+     - The ECO taps the copy after ``rebuffer17``, off that path, and
+       reports the slack through every moved pin before and after; the
+       top's worst setup is unchanged (+99.9 ps at SS).
+     - ECO stage report; top sign-off timing
+   * - B10
+     - ATPG patterns must be made again, and the new NAND inputs on the
+       pin are untestable if ``hresetn`` is held in capture.
+     - minor
+     - Noted in the integration notes: ``hresetn`` must be free in
+       capture for those faults. The request's term is redundant, so one
+       of its faults can't be detected.
+     - not run (no ATPG in the project)
+   * - B11
+     - IDENTITY reads 0x5CD70104 in release 1.5 as in 1.4, so software
+       can't tell whether the mend is there.
+     - minor
+     - Kept: the change asks for no register change. The hand-off
+       manifest names the release (interface description, Global
+       registers).
+     - none
+   * - B12
+     - The plan and the patch comment said the flops see the reset two
+       edges after the pin; it can be three.
+     - minor
+     - The synchronizer is gone, and the texts say the next edge.
+     - document change
 
 Results
 -------

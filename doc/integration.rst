@@ -248,7 +248,10 @@ high, both clocks run at 10 ns and the clock gates are open. Each stage is
 an SDFH flop, whose only output inverts, and a chain of odd length inverts
 the shifted data once. The reset synchronizers and the first stages of the
 clock-domain synchronizers are outside the chains. The top's scan ports
-lie on its west edge.
+lie on its west edge. In release 1.5 the bridge takes ``hresetn`` as its
+reset, and the fabric reset synchronizer's two flops stay in the layout
+with no load. Test patterns must be made again for release 1.5, with
+``hresetn`` free in capture so that the new gates on it are tested.
 
 .. table:: Scan chains (closure pair, ``make scan-sim-chan``, ``make scan-sim-top``)
 

@@ -26,7 +26,10 @@ step() {
 
 # lane 1, function: the model, then each level's bench, coverage and mutants, and the RTL
 # simulations of the four-state check and the chip-feed latency; then release 1.4's patches on a
-# copy of the sources, the model's tests there and the sign-off bench on the patched RTL
+# copy of the sources, the model's tests there and the sign-off bench on the patched RTL; then
+# release 1.5's patches on a copy, the sign-off bench there, the new bench checks on the bad
+# inputs that each must fail on, and every bench run with the bridge scoreboard at five core
+# periods and two hclk phases
 lane_function() {
   step model-tests python3 -m pytest -q tests/model
   step chan-function signoff run signoff/scdma_chan.toml -j "$jobs" --out build/ci/chan-function \
@@ -39,6 +42,11 @@ lane_function() {
   step eco2-model python3 -m pytest -q build/eco2/src/tests/model
   step eco2-function signoff run signoff/scdma_chan_eco2.toml -j "$jobs" --out build/ci/eco2-function \
     --only lock,design,bench
+  step eco3-patch make eco3-src
+  step eco3-function signoff run signoff/scdma_chan_eco3.toml -j "$jobs" --out build/ci/eco3-function \
+    --only lock,design,bench
+  step eco3-bench-bad make eco3-bench-bad THREADS="$jobs"
+  step eco3-bench-periods make eco3-bench-periods THREADS="$jobs"
 }
 
 # lane 2, releases and layout: release 1.1's patch applied to a copy of the released sources;
@@ -73,7 +81,7 @@ wait "$layout_pid"
 cat build/ci/lane_function.out build/ci/lane_layout.out
 
 # a lane that ended without a verdict for each of its steps fails the run
-expected=17
+expected=21
 passed=$(cat build/ci/lane_*.result | grep -c '^pass ')
 failed=$(cat build/ci/lane_*.result | grep -c '^fail ')
 failures=$(grep -h '^fail ' build/ci/lane_*.result | cut -d' ' -f2 | tr '\n' ' ')

@@ -101,6 +101,18 @@ def net_wires(layout, names):
     return wires
 
 
+# pins that a net of the DEF joins; an ECO can leave a net with its driver alone, and such a
+# net has no wires
+def net_pins(path, name):
+    text = path.read_text()
+    nets = text.find("\nNETS ")
+    match = re.compile(r"^\s*- " + re.escape(name) + r"\s(.*?);", re.M | re.S).search(text, nets)
+    if nets < 0 or not match:
+        fail(f"{path} has no net {name}")
+    body = match.group(1).split("+ ROUTED")[0]
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", body))
+
+
 def find_cells(layout, names):
     wanted = set(names)
     found = {}
@@ -152,6 +164,7 @@ def add_text(shapes, text, x, y, size, halign=db.HAlign.HAlignLeft, valign=db.VA
 
 
 def main():
+    global NEW_NET
     parser = argparse.ArgumentParser(description="Picture of the region that a metal-only ECO changed.")
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="the ECO's DEF")
     parser.add_argument("--base", type=Path, help="the DEF before the ECO, to keep only the wires it added")
@@ -160,7 +173,9 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--width", type=int, default=1600, help="pixels")
     parser.add_argument("--margin-um", type=float, default=5.0)
+    parser.add_argument("--new-prefix", default=NEW_NET, help="name prefix of the ECO's new nets")
     args = parser.parse_args()
+    NEW_NET = args.new_prefix
     start = time.time()
 
     for lef in args.lef:
@@ -179,7 +194,7 @@ def main():
     if empty:
         fail(f"no LEF outline for cell {', '.join(sorted(empty))}")
     wires = net_wires(layout, set(routed))
-    missing = [name for name in routed if name not in wires]
+    missing = [name for name in routed if name not in wires and net_pins(args.def_file, name) > 1]
     if missing:
         fail(f"{args.def_file} has no wires on {METALS[0]}-{METALS[-1]} for net {', '.join(missing)}")
 

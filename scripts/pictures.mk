@@ -9,7 +9,8 @@ PICTURE_COLOURS := 64
 .PHONY: pictures
 pictures: $(PICTURES)/chan_place.png $(PICTURES)/chan_final.png $(PICTURES)/top_final.png $(PICTURES)/chan_eco1.png \
   $(PICTURES)/chan_1200.png $(PICTURES)/top_1200.png $(PICTURES)/chan_lp.png $(PICTURES)/top_lp.png \
-  $(PICTURES)/chan_eco2.png $(PICTURES)/top_eco2.png $(PICTURES)/chan_eco2_region.png
+  $(PICTURES)/chan_eco2.png $(PICTURES)/top_eco2.png $(PICTURES)/chan_eco2_region.png $(PICTURES)/top_eco3.png \
+  $(PICTURES)/top_eco3_region.png
 
 define picture_copy
 $(PICTURES)/$(1).png: $(2)
@@ -27,5 +28,7 @@ $(eval $(call picture_copy,top_lp,$(LP)/top/reports/6_final.png,1200))
 $(eval $(call picture_copy,chan_eco2,$(ECO2_CHAN)/reports/6_final.png,800))
 $(eval $(call picture_copy,top_eco2,$(ECO2_TOP)/reports/6_final.png,1200))
 $(eval $(call picture_copy,chan_eco2_region,$(ECO2_CHAN)/reports/eco2_region.png,1200))
+$(eval $(call picture_copy,top_eco3,$(ECO3_TOP)/reports/6_final.png,1200))
+$(eval $(call picture_copy,top_eco3_region,$(ECO3_TOP)/reports/eco3_region.png,1200))
 
 endif

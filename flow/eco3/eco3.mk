@@ -229,3 +229,14 @@ signoff-eco3:
 	exit $$status
 
 endif
+
+# the top's changed region: the spares that the ECO took and its new nets, highlighted
+ifndef ECO3_LEVELS
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_TOP)/reports/eco3_region.png
+
+$(ECO3_TOP)/reports/eco3_region.png: $(ECO3_TOP)/6_final.odb scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO3_TOP)/6_final.def --base $(ECO2_TOP)/6_final.def --lef $(LEFS) \
+	  $(ECO2_CHAN)/$(CHAN_TOP).lef --report $(ECO3_TOP)/reports/eco3.rpt --new-prefix eco3_ --out $@ --margin-um 6 \
+	  > $(ECO3_TOP)/logs/picture_region.log 2>&1 || { tail -5 $(ECO3_TOP)/logs/picture_region.log; exit 1; }
+endif
