@@ -59,6 +59,21 @@ scdma_chan_eco2,setup_slack_ns,0.029282
 scdma_chan_eco2,synth_cells,21567
 scdma_chan_eco2,timed_endpoints,28164
 scdma_chan_eco2,wire_length_um,129406
+scdma_chan_eco3,bench_despread_cycles,21888
+scdma_chan_eco3,bench_frame_latency_cycles,22167
+scdma_chan_eco3,bench_lanes,12
+scdma_chan_eco3,cell_area_um2,4337.94
+scdma_chan_eco3,core_area_um2,13237
+scdma_chan_eco3,die_area_um2,14264.8
+scdma_chan_eco3,excepted_endpoints,0
+scdma_chan_eco3,exceptions,2
+scdma_chan_eco3,hold_slack_ns,0.011308
+scdma_chan_eco3,period_ns,1
+scdma_chan_eco3,power_mw,29.802
+scdma_chan_eco3,setup_slack_ns,0.029282
+scdma_chan_eco3,synth_cells,21567
+scdma_chan_eco3,timed_endpoints,28164
+scdma_chan_eco3,wire_length_um,129406
 scdma_chan_lp,bench_despread_cycles,21888
 scdma_chan_lp,bench_frame_latency_cycles,22167
 scdma_chan_lp,bench_lanes,12
@@ -142,6 +157,23 @@ scdma_top_eco2,setup_slack_ns,0.100235
 scdma_top_eco2,synth_cells,9228
 scdma_top_eco2,timed_endpoints,13490
 scdma_top_eco2,wire_length_um,197778
+scdma_top_eco3,bench_despread_cycles,21888
+scdma_top_eco3,bench_frame_latency_cycles,22167
+scdma_top_eco3,bench_lanes,12
+scdma_top_eco3,cell_area_um2,2059.6
+scdma_top_eco3,core_area_um2,18067.1
+scdma_top_eco3,despread_lane_cycles,262656
+scdma_top_eco3,die_area_um2,146627
+scdma_top_eco3,excepted_endpoints,320
+scdma_top_eco3,exceptions,14
+scdma_top_eco3,hold_slack_ns,0.008855
+scdma_top_eco3,max_delays_ns,1
+scdma_top_eco3,period_ns,1
+scdma_top_eco3,power_mw,244.328
+scdma_top_eco3,setup_slack_ns,0.100224
+scdma_top_eco3,synth_cells,9220
+scdma_top_eco3,timed_endpoints,13490
+scdma_top_eco3,wire_length_um,197890
 scdma_top_lp,bench_despread_cycles,21888
 scdma_top_lp,bench_frame_latency_cycles,22167
 scdma_top_lp,bench_lanes,12
