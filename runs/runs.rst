@@ -416,3 +416,39 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
        98; masks M2 to M4 and V1 to V3
      - release_1_4
+   * - first form of the bridge mend (release 1.5, replaced): metal-only
+       ECO of the top with ``transfer`` and ``raise`` qualified by the pin
+     - top
+     - ECO and sign-off trials of logic, timing, layout and decks, all
+       passing; replaced after review finding B1
+     - +100.2
+     - 0
+     - +8.9
+     - 0
+     - 0 router, 0 DRC
+     - 4 spares
+     - release_1_5
+   * - whole run of ``make signoff-eco3 --record`` (release 1.5)
+     - partition, top
+     - sign-off, PASS at both levels; eco3 checks pass
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
+       98; order at the fall of ``hresetn`` +133.0 / +69.3 ps (SS / FF)
+     - release_1_5
+   * - release run (1.5): ``make signoff-eco3`` with release bars on a
+       fresh clone of ``97ed06e``
+     - partition, top
+     - sign-off with release bars, PASS at both levels; eco3 checks pass;
+       DEFs equal to the whole run's
+     - +29.3 / +100.2
+     - 0
+     - +11.3 / +8.9
+     - 0
+     - 0 router, 0 DRC
+     - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
+       98; masks M2 to M4 and V1 to V3 of the top
+     - release_1_5
