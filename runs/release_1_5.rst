@@ -135,7 +135,18 @@ at SS and hold +6.2 ps at FF in the stage's own analysis.
    request stopped ahead of the crossing registers' clock gates    +133.0    +69.3
    the same through the request's old D logic alone (bad input)    -272.2    -127.3
    HWDATA hold needed after the fall at the pin                    143.9     73.1
+   latest fall before an ``hclk`` edge that stops the request      64.1      21.5
    ==============================================================  ========  ========
+
+The last row is the bound that the stage's order check uses, taken against
+the ``hclk`` edge at the pins with no clock uncertainty: a fall at the
+``hresetn`` pin at least that long before an edge keeps the request from
+rising at that edge. The release run's stage computed it without writing
+it; ``make eco3`` on the working build at commit ``8640db3`` with the stage
+changed to write it (23 December, 03:43 to 03:47 UTC; of the layout
+stages only the ECO stage was redone, and the GDS files and manifests were
+written again) gave the figures above and the other rows unchanged, with the top's
+DEF sha256 equal to the release run's (``7874c424a0fc43f4``).
 
 .. table:: Sign-off and flat timing, release 1.4 against 1.5 (ps)
 

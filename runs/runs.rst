@@ -452,3 +452,15 @@ flow's own reports otherwise. Records of the runs are beside this table.
      - cells 4,337.9 / 2,059.6 um2; 29.80 / 244.33 mW; hold buffers 669 /
        98; masks M2 to M4 and V1 to V3 of the top
      - release_1_5
+   * - ECO stage of release 1.5 again (``make eco3`` on the working build),
+       reporting the latest fall of ``hresetn`` that stops the request
+     - top
+     - ECO; DEF sha256 equal to the release run's
+     - +99.9
+     - 0
+     - +6.2
+     - 0
+     - 0 router
+     - latest fall that stops the request 64.1 / 21.5 ps before the
+       ``hclk`` edge at the pins (SS / FF)
+     - release_1_5

@@ -269,12 +269,17 @@ set_clock_uncertainty 0 [get_clocks hclk]
 set order_failed 0
 foreach corner $::flow_corners {
   set disturb [gate_disturb_ps $corner]
-  set margin [expr {[request_stop_ps $request_fast $corner] - $disturb}]
+  set stop [request_stop_ps $request_fast $corner]
+  set margin [expr {$stop - $disturb}]
   set without [expr {[request_stop_ps $request_slow $corner] - $disturb}]
   eco_note [format "order at the fall of hresetn, %s: request stopped %.1f ps ahead of the clock gates of the\
  crossing registers (%d gates); %.1f ps through the request's old D logic alone" \
     $corner $margin [llength $crossing_enables] $without]
   if {$margin <= 0} { set order_failed 1 }
+  # the same bound against the edge at the hclk pin, which an integrator sees: a fall at the
+  # hresetn pin no later than this surely keeps the request from rising at that edge
+  eco_note [format "latest fall of hresetn that surely stops the request at an hclk edge, %s: %.1f ps %s\
+ that edge at the hclk pin" $corner [expr {abs($stop)}] [expr {$stop < 0 ? "before" : "after"}]]
 }
 
 # how long the master must hold hwdata after the fall, for a request that the fall no longer
