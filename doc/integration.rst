@@ -228,11 +228,13 @@ register afterwards waits with ``hreadyout`` low until 32 ``hclk`` cycles
 have passed. A transfer that gets ERROR gets it at once. The specification,
 section Resets, gives what each reset alone does in full.
 
-The fall of ``hresetn`` is asynchronous to ``hclk``. A request that rises
-at the edge just after the fall carries the HWDATA that the bridge sampled
-at that edge, so the master must hold HWDATA for 144 ps after the fall at
-the pin (SS; 73 ps at FF), as the ECO stage of release 1.5 measures on the
-routed top (``build/eco3/top/reports/eco3.rpt``). For a master whose data
+The fall of ``hresetn`` is asynchronous to ``hclk``. A fall at least 64.1
+ps before an ``hclk`` edge at the pins (SS; 21.5 ps at FF) surely keeps the
+request from rising at that edge. After a later fall a request that rises
+at the edge carries the HWDATA that the bridge sampled there, so the master
+must hold HWDATA for 144 ps after the fall at the pin (SS; 73 ps at FF).
+The ECO stage of release 1.5 measures these figures on the routed top
+(``build/eco3/top/reports/eco3.rpt``). For a master whose data
 register resets with ``hresetn``, its reset-to-output delay and the board
 must give this time.
 
@@ -437,10 +439,12 @@ Hand-off views
 ``build/handoff/scdma_chan/`` and ``build/handoff/scdma_top/`` from the
 final database of that level. Each build with a folder of its own writes
 the same views into that folder (``build/eco1/handoff``,
-``build/g1200/handoff``, ``build/lp/handoff``, ``build/eco2/handoff``), and
-``make handoff`` builds those of release 1.4. The top is built against the hand-off
-abstract and Liberty of the partition, and both folders describe the same
-partition.
+``build/g1200/handoff``, ``build/lp/handoff``, ``build/eco2/handoff``,
+``build/eco3/handoff``), and ``make handoff`` builds those of release 1.5.
+Release 1.5's folder holds the top's views alone, since its partition is
+release 1.4's, in ``build/eco2/handoff/scdma_chan/``. The top is built
+against the hand-off abstract and Liberty of the partition, and both
+folders describe the same partition.
 
 .. list-table:: Views of the partition, named after their level
    :header-rows: 1
@@ -479,12 +483,12 @@ whether the working tree held uncommitted changes. None of these files is
 committed.
 
 To rebuild the views, check out the commit that the manifest names and run
-``make handoff`` (release 1.3) or the build's own target. Each stage is stamped by its content and reruns only when
+``make handoff`` (release 1.5) or the build's own target. Each stage is stamped by its content and reruns only when
 that changes. The target fails if a view is missing or belongs to the
 other level. ``make signoff`` rebuilds both levels from a clean
 checkout and runs the sign-off command on each.
 
-The databases handed over are those of one ``make signoff`` run on a clean
+Release 1.0's databases are those of one ``make signoff`` run on a clean
 checkout of commit ``69ed017``, which gave SIGNOFF PASS for
 ``scdma_chan`` (28 checks) and for ``scdma_top`` (29 checks), with every
 project check passing (run record release). The manifests name that
@@ -779,7 +783,8 @@ at the cost of longer wires.
 Release 1.4
 -----------
 
-Release 1.4 is the 1.0 GHz build for integration. It adds STATUS bit 7 to
+Release 1.4 was the 1.0 GHz build for integration until release 1.5,
+which changes the top's metal alone (section Release 1.5). It adds STATUS bit 7 to
 each channel and reads IDENTITY as 0x5CD70104 (interface description,
 Channel registers and Contention), and it is made on release 1.3's routed
 databases with release 1.3's spare cells and new wires alone ("Metal-only
@@ -791,8 +796,8 @@ release 1.3.
 ``make eco2`` builds both levels in ``build/eco2`` from release 1.3's, and
 writes their views into ``build/eco2/handoff/scdma_chan/`` and
 ``build/eco2/handoff/scdma_top/``, with the names, contents and manifest of
-section Hand-off views; ``make handoff`` builds the same. ``make
-signoff-eco2`` signs off both levels and runs the project checks on them.
+section Hand-off views; ``make handoff`` built the same until release 1.5.
+``make signoff-eco2`` signs off both levels and runs the project checks on them.
 The views handed over for 1.4 are those of the release run of run record
 release_1_4.
 
@@ -842,6 +847,58 @@ partition and 46 of the top are untouched, and groups 12 and 09 keep 5 and
 8 cells. A later fix near the register bridge's read path in the partition
 finds its nearest full groups a group further out.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.0 GHz build for integration. Its register bridge takes
+the fabric reset from the ``hresetn`` pin itself, so that from the pin's
+fall it takes no transfer and raises no request to the core (section
+Resets, and the specification, section Resets). It is made on release 1.4's
+routed top with four of release 1.3's spare cells and new wires alone
+("Bridge reset mend"). The partition is release 1.4's, unchanged, and so
+are its views. Every cell of release 1.4 keeps its master and place at both
+levels, fill included, so integration re-orders the top's metal and via
+masks only. The outline, pins, pin order, ports, corridor and port budgets
+are those of release 1.4.
+
+``make eco3`` builds release 1.4's levels, then the top in ``build/eco3``
+from release 1.4's, and writes the top's views into
+``build/eco3/handoff/scdma_top/``, with the names, contents and manifest of
+section Hand-off views; the partition's views are release 1.4's, in
+``build/eco2/handoff/scdma_chan/``. ``make handoff`` builds the same.
+``make signoff-eco3`` signs off both levels and runs the project checks on
+them. The views handed over for 1.5 are those of the release run of run
+record release_1_5, built on a fresh clone of commit ``97ed06e``, whose
+top manifest names that commit with a clean tree; its sign-off verdict is
+SIGNOFF PASS at both levels with the release bars.
+
+.. table:: What release 1.5 changes for integration
+
+   ===========================  ===================================================================
+   item                         release 1.5 against 1.4
+   ===========================  ===================================================================
+   masks, top                   M2, V1, V2, M3, V3 and M4 (``make eco3-masks``); every base layer,
+                                M1, V4 and above as in release 1.4 (GDS compared layer by layer,
+                                and the sign-off's frozen check)
+   masks, partition             none: every layer of the partition in the top's GDS as in release
+                                1.4 (``make eco3-masks``), its DEF byte-identical
+                                (``make eco3-chan-unchanged``)
+   cells                        none added, removed, moved or resized; 4 spares taken at the top,
+                                in groups 44 and 46, and 257 of 264 left (``make eco3-spares``)
+   partition views              release 1.4's, all of them
+   top views                    written anew from the ECO's database
+   ``hresetn``                  a fall at least 64.1 ps before an ``hclk`` edge (SS; 21.5 ps at FF)
+                                stops the request at that edge; HWDATA held 144 ps after the fall
+                                (SS; 73 ps at FF) (section Resets)
+   scan chains                  release 1.4's ports, lengths and order (section Release 1.4); the
+                                fabric reset synchronizer's two flops stay outside the chains with
+                                no load, and test patterns must be made again with ``hresetn`` free
+                                in capture (section Scan)
+   port budgets                 unchanged, checked in all eight contexts (``make eco3-checks``)
+   ===========================  ===================================================================
+
+Estimates
+---------
 
 The kit's SRAM macros, ``fakeram_256x64`` and ``fakeregfile_128x64``, have
 a typical timing view only and no layout. Both levels derate them by 10%

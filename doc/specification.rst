@@ -891,11 +891,14 @@ either ERROR, and has no effect, or OKAY, and takes effect.
 
 A reset of the fabric domain alone (``hresetn``) resets the AHB side of the
 bridge and abandons an access in flight. A write that the core has seen
-takes effect, and a later read shows whether it did. An access whose request
-has not risen when ``hresetn`` falls never reaches the core, so a write cut
-in its first data-phase cycle has no effect and a read cut so leaves STATUS
-bit 7 as it is. A request that has risen carries the address and data of its
-own transfer. The fabric side loads
+takes effect, and a later read shows whether it did. An access never reaches
+the core if ``hresetn`` falls at least 64.1 ps (SS; 21.5 ps at FF) before
+the ``hclk`` edge at which its request would rise, both taken at the top's
+pins as the ECO stage of release 1.5 measures on the routed top, so a write
+cut so in its first data-phase cycle has no effect and a read cut so leaves
+STATUS bit 7 as it is. After a later fall the request may still rise at that
+edge, and a request that has risen carries the address and data of its own
+transfer. The fabric side loads
 the address, data and direction registers that cross to the core only when
 it raises its request, and the core copies them into its own registers in
 the cycle in which its synchronizer shows the request, so a later transfer
